@@ -1,0 +1,471 @@
+Chennai-GRE interface
+=====================
+
+Chennai-GRE takes channel estimates, a configuration and candidate lists on one 128-bit AXI4-Stream input, ranks each
+candidate group by its sum rate, and returns one result packet a group on a 64-bit AXI4-Stream. The scheduler can read back
+the R factor, layer order and rates of any of the last 15 completed groups through a request port and a 128-bit stream.
+This document gives everything that you see at the ports. The numeric formats and the algorithm are given in the plan
+(section Numerics), and the reference model implements them bit for bit.
+
+Ports
+-----
+
+The stream pins lie on the north edge in the order of the table, each bus in bit order from bit 0. The other pins lie on
+the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - s_axis_tdata
+     - in
+     - 128
+     - clk_core
+     - input stream data
+   * - s_axis_tvalid
+     - in
+     - 1
+     - clk_core
+     - input stream valid
+   * - s_axis_tready
+     - out
+     - 1
+     - clk_core
+     - input stream ready
+   * - s_axis_tlast
+     - in
+     - 1
+     - clk_core
+     - last beat of an input packet
+   * - m_axis_res_tdata
+     - out
+     - 64
+     - clk_sched
+     - result stream data
+   * - m_axis_res_tvalid
+     - out
+     - 1
+     - clk_sched
+     - result stream valid
+   * - m_axis_res_tready
+     - in
+     - 1
+     - clk_sched
+     - result stream ready
+   * - m_axis_res_tlast
+     - out
+     - 1
+     - clk_sched
+     - last beat of a result packet
+   * - rb_req_valid
+     - in
+     - 1
+     - clk_sched
+     - readback request valid
+   * - rb_req_ready
+     - out
+     - 1
+     - clk_sched
+     - readback request ready
+   * - rb_req_slot
+     - in
+     - 4
+     - clk_sched
+     - R-store slot to read back
+   * - m_axis_rb_tdata
+     - out
+     - 128
+     - clk_sched
+     - readback stream data
+   * - m_axis_rb_tvalid
+     - out
+     - 1
+     - clk_sched
+     - readback stream valid
+   * - m_axis_rb_tready
+     - in
+     - 1
+     - clk_sched
+     - readback stream ready
+   * - m_axis_rb_tlast
+     - out
+     - 1
+     - clk_sched
+     - last beat of a readback packet
+   * - clk_core
+     - in
+     - 1
+     -
+     - core clock, 850 MHz
+   * - clk_sched
+     - in
+     - 1
+     -
+     - scheduler clock, 533 MHz, asynchronous to clk_core
+   * - rst_core_n
+     - in
+     - 1
+     -
+     - core reset, active low, asynchronous
+   * - rst_sched_n
+     - in
+     - 1
+     -
+     - scheduler reset, active low, asynchronous
+   * - test_mode
+     - in
+     - 1
+     -
+     - 0 in functional mode; 1 bypasses the reset synchronizers for test
+   * - scan_en
+     - in
+     - 1
+     -
+     - scan shift enable and clock-gate test enable; 0 in functional mode
+   * - scan_in
+     - in
+     - 8
+     - both
+     - scan chain inputs (chains 0 to 6 on clk_core, chain 7 on clk_sched)
+   * - scan_out
+     - out
+     - 8
+     - both
+     - scan chain outputs; low until scan insertion
+
+All streams follow AXI4-Stream: a beat transfers on a rising edge where tvalid and tready are both high, a source holds
+tdata and tlast stable while tvalid is high and tready low, and tvalid never waits for tready. Every stream input goes
+straight into a flip-flop and every stream output comes straight from one.
+
+Electrical assumptions at the boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input is driven by a BUFx4_ASAP7_75t_R of the neighbouring block, and every output drives 4 fF. The input stream's
+ports get 470 ps of input and output delay against clk_core, and the three clk_sched interfaces 845 ps against clk_sched,
+both counted from the mean clock arrival at the block's registers. In scan shift every port gets 2.0 ns.
+
+Input packets
+-------------
+
+An input packet starts with a header beat and ends at the beat with s_axis_tlast high. Bits 3 to 0 of the header give
+the packet type.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Packet
+     - Beats after the header
+   * - 1
+     - configuration
+     - 16
+   * - 2
+     - channel of one user
+     - 4
+   * - 3
+     - candidate list
+     - ceil(N / 2), for N groups
+
+A packet of another type is accepted and dropped up to its tlast. A packet whose tlast comes on another beat than the
+table gives is a protocol error: the block takes the beats it expects and drops the rest up to tlast, and the contents of
+a store written by a short packet are undefined.
+
+Configuration packet
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - header
+     - 3:0
+     - type, 1
+   * - header
+     - 99:64
+     - noise variance, 36-bit unsigned, in the format of the pivot norm
+   * - 1 to 16
+     - 32f+27 : 32f
+     - capacity table entry 4(b-1)+f, for field f = 0 to 3 of beat b
+
+Unused bits are ignored. A capacity table entry is 28 bits: the base rate in bits 27 to 12 (unsigned, 4 integer and 12
+fraction bits, in bit/s/Hz) and the slope in bits 11 to 0 (rate gained across one segment, same units). The reference model
+writes the table of log2(1 + SINR) that the tests use, and any other table can be loaded. The noise variance and the table
+take effect for the next candidate list.
+
+Channel packet
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - header
+     - 3:0
+     - type, 2
+   * - header
+     - 13:8
+     - user index, 0 to 63
+   * - 1 to 4
+     - 32k+15 : 32k
+     - I of beam port 4k+b-1, 16-bit signed, for k = 0 to 3 and beat b
+   * - 1 to 4
+     - 32k+31 : 32k+16
+     - Q of the same sample
+
+Field k of every beat goes to lane k's channel bank, so lane k holds beam ports 4k to 4k+3 of every user. A user counts as
+loaded from its first complete channel packet after a core reset until the next core reset.
+
+Candidate list packet
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - header
+     - 3:0
+     - type, 3
+   * - header
+     - 15:8
+     - number of groups N, 1 to 128; 0 makes an empty list with no results, and values above 128 count as 128
+   * - 1 to ceil(N/2)
+     - 63:0 and 127:64
+     - group entries 2(b-1) and 2(b-1)+1
+
+A group entry is 64 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 6u+5 : 6u
+     - user index of position u, for u = 0 to 7
+   * - 51:48
+     - user count C; positions 0 to C-1 are used
+   * - 59:52
+     - group tag, returned with the result
+   * - 63:60
+     - reserved, ignored
+
+A group is bad when C is 0 or above 8, or when one of its first C users is not loaded. A bad group is evaluated on zero
+columns: its result has the error bit set, no active layer and a zero rate, and it takes its R-store slot like any other.
+A user may appear twice in one group; the second copy then leaves a zero residual, and its layer reports a saturated
+reciprocal square root.
+
+The list starts when its last beat is accepted. Its groups are evaluated in list order, and each gives one result packet.
+
+Input while a list runs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From the acceptance of a candidate list's last beat until that list's last result has entered the result FIFO, the list
+is running, and s_axis_tready stays low. A packet of any type therefore waits at the port until the list ends, so every
+group of a list sees the channels, noise variance and table that were loaded before the list, and no packet is split. An
+empty list (N = 0) does not run.
+
+Result packet
+-------------
+
+Each group gives a packet of two 64-bit beats, in list order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0
+     - 7:0
+     - group tag
+   * - 0
+     - 14:8
+     - position of the group in its list, 0 to 127
+   * - 0
+     - 16:15
+     - 0
+   * - 0
+     - 17
+     - sticky saturation flag: 0 in revision A0, reserved for revision B0
+   * - 0
+     - 18
+     - group saturation: a reciprocal square root of an active layer saturated
+   * - 0
+     - 19
+     - error: bad group
+   * - 0
+     - 23:20
+     - user count C as received (bits 51 to 48 of the entry)
+   * - 0
+     - 27:24
+     - R-store slot that holds the group
+   * - 0
+     - 31:28
+     - packet type, 1
+   * - 0
+     - 63:32
+     - group rate, unsigned, 12 fraction bits, bit/s/Hz
+   * - 1
+     - 6i+5 : 6i
+     - user index of layer i, for i = 0 to 7, in the order of the sorted QR
+   * - 1
+     - 55:48
+     - active bit of layer i at bit 48+i
+   * - 1
+     - 63:56
+     - saturation bit of layer i at bit 56+i
+
+m_axis_res_tlast is high on beat 1. Layer i is active when the group is good and i < C. An inactive layer reports rate
+zero and does not count in the group rate. Its user index field still reports the user at the column that the QR took at
+that step.
+
+R store and readback
+--------------------
+
+The R store holds 16 slots. The n-th group evaluated since the last core reset (n from 0) goes to slot n mod 16, so the
+slot of a group is in its result header. A slot is open from its group's first channel read until the group's result
+enters the result FIFO, and complete after that. The other 15 slots can be read back.
+
+Request
+~~~~~~~
+
+The scheduler raises rb_req_valid with rb_req_slot. The request transfers when rb_req_ready is also high. rb_req_ready
+then stays low until the readback packet's last beat has entered the readback FIFO, so one request is served at a time.
+The block answers every transferred request with one packet of 16 beats.
+
+Slot interlock
+~~~~~~~~~~~~~~
+
+Every readback packet describes exactly one group:
+
+* A request for the open slot waits until that slot is complete, and then returns the group just completed.
+* While a readback reads a slot, the sequencer does not open that slot for a new group: the next group waits before its
+  first channel read. A readback stalled by m_axis_rb_tready therefore stalls the evaluation too, once the sequencer
+  reaches that slot.
+* Where the sequencer opens a slot in the same clk_core cycle in which the readback would take it, the sequencer wins,
+  and the request waits for the new group.
+* A slot that no group has completed since the last core reset returns 16 beats of zeros. Its valid bit (word 0 bit 24)
+  is then 0, and it is 1 in every slot that holds a group.
+
+Readback packet
+~~~~~~~~~~~~~~~
+
+Beat b (0 to 15) carries word 2b of the slot in bits 63:0 and word 2b+1 in bits 127:64. m_axis_rb_tlast is high on beat 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 7:0
+     - group tag
+   * - 0
+     - 14:8
+     - position of the group in its list
+   * - 0
+     - 18
+     - group saturation
+   * - 0
+     - 19
+     - error
+   * - 0
+     - 23:20
+     - user count as received
+   * - 0
+     - 24
+     - valid: the slot holds a group
+   * - 0
+     - 63:32
+     - group rate
+   * - 1
+     - 63:0
+     - as beat 1 of the result packet: layer users, active bits, saturation bits
+   * - 2
+     - 16i+15 : 16i
+     - rate of layer i, for i = 0 to 3, unsigned, 12 fraction bits
+   * - 3
+     - 16(i-4)+15 : 16(i-4)
+     - rate of layer i, for i = 4 to 7
+   * - 4
+     - 3i+2 : 3i
+     - column (position in the group entry) taken at step i
+   * - 5 to 7
+     - 24i+23 : 24i of the 192 bits
+     - diagonal r(i,i), unsigned, 6 fraction bits, word 5 holding the lowest bits
+   * - 8 to 28
+     - 48e+47 : 48e of the 1344 bits
+     - off-diagonal entry e, bits 23:0 I and 47:24 Q, signed, 6 fraction bits, word 8 holding the lowest bits
+   * - 29 to 31
+     - 63:0
+     - 0
+
+All other bits are 0. The off-diagonal entries come row by row: step i gives 7-i entries, one for each column that is
+still unpicked after step i, in ascending order of column. Entry e = 0 is r between the pivot of step 0 and the lowest
+remaining column.
+
+Resets
+------
+
+Each reset pin is active low and is sampled by a two-flop synchronizer in its own domain, with no asynchronous clear, so
+both the assertion and the release follow a clock edge. Each synchronized reset is also synchronized into the other
+domain, and either reset clears the whole block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Asserted
+     - Effect
+   * - rst_core_n alone
+     - every register of both domains is reset: the running list is abandoned, results and readback data in the FIFOs are
+       lost, every user counts as not loaded, every R-store slot reads as empty, and the group counter restarts at slot 0
+   * - rst_sched_n alone
+     - the same
+   * - both
+     - the same
+
+The SRAM contents are not cleared, but nothing stored before the reset can be read afterwards: a user must be loaded
+again, and a slot returns zeros until a new group completes in it. The configuration (noise variance and table) is
+not kept either: the noise variance register returns to 0, and the table is read from its SRAM as it stands, so a
+configuration packet must be sent before the first list after a reset.
+
+A reset pin must stay low for at least 8 periods of the slower clock (15 ns at the functional clocks). That covers the
+own synchronizer, the synchronizer into the other domain, the reset distribution register and the clock gates, whose
+enables take the reset. A shorter pulse may be missed or may reset only one domain.
+
+s_axis_tready is low while the clk_core logic is in reset, and rb_req_ready while the clk_sched logic is. Because each
+domain also takes the other domain's reset, both stay low until both domains are out of reset. s_axis_tready rises no
+later than 4 clk_core cycles after the core logic leaves reset, and rb_req_ready no later than 4 clk_sched cycles after
+the scheduler logic does. A transfer offered in the first cycle in which the ready is high is accepted. A transfer in the
+two cycles after a reset pin falls, before the synchronizer has acted, may be accepted and then lost.
+
+With test_mode high, each domain's reset follows its own pin directly, without the synchronizers and without the other
+domain's reset, so that a tester controls it.
+
+Timing at the interface
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - sustained rate, 4 lanes
+     - one group in at most 400 clk_core cycles over a list of 128 groups
+   * - latency, 4 lanes
+     - at most 420 clk_core cycles from a group's first channel read to its result entering the result FIFO; on an idle
+       block, from the beat that completes a one-group list to the first result beat at the port
+   * - result FIFO
+     - 8 beats
+   * - readback FIFO
+     - 8 beats
