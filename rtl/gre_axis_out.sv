@@ -1,0 +1,35 @@
+// Stream output register
+module gre_axis_out #(
+  parameter int WIDTH = 65
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             fifo_empty,
+  input  logic [WIDTH-1:0] fifo_data,
+  output logic             fifo_read,
+  input  logic             tready,
+  output logic             tvalid,
+  output logic [WIDTH-1:0] tpayload
+);
+
+  logic load;
+
+  // Refill when the port is empty or the beat leaves
+  assign load = ~tvalid | tready;
+  assign fifo_read = load & ~fifo_empty;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tvalid <= 1'b0;
+    end else if (load) begin
+      tvalid <= ~fifo_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_read) begin
+      tpayload <= fifo_data;
+    end
+  end
+
+endmodule
