@@ -1,0 +1,111 @@
+Chennai-GRE design review
+=========================
+
+The plan was reviewed before design work by reading it against the requirements, with concrete cases worked through it
+step by step. A second reading of the plan followed with four more cases. Each row below gives the failing case, its
+severity, the fix now in the plan or the interface, and the test or run that covers it. Bench runs are named by their
+plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Back-to-back groups: the next group's load starts as soon as half of the working banks is free, so the group
+       waits a whole QR and reaches its result 700 to 750 cycles after its first channel read. An idle-block latency
+       figure hides this.
+     - serious
+     - The next load starts just in time, about 32 cycles before the current group's last pivot. An assertion in the
+       sequencer checks first channel read to result for every group.
+     - sequencer assertion in every bench run; test=workload over 128 groups
+   * - R2
+     - A reset of one domain alone corrupts the crossings: with rst_sched_n alone the read side replays stale entries,
+       and a readback request is accepted while the engine behind it is in reset.
+     - serious
+     - Each reset is synchronized into both domains and clears the whole block. The ready outputs stay low until both
+       domains are out of reset. The minimum reset length covers the slower clock.
+     - test=resets, test=reset_sweep
+   * - R3
+     - The reserved sticky-flag bit, tied off in A0, lets synthesis delete its FIFO column and output flop, and the
+       saturation net, which B0 needs.
+     - serious
+     - The constant drives the FIFO's write input for header beats only; the saturation pulse and layer active bits are
+       kept through synthesis; A0 carries a per-group saturation flag.
+     - netlist check of the B0 hooks after synthesis; test=corners (saturation flag)
+   * - R4
+     - The sizing rule picks 3 lanes once the 4-lane count passes 54,000, and 3 lanes cannot split four banks evenly.
+     - serious
+     - LANES is 2 or 4. At 2 the cycle goals stay open with their figures.
+     - first synthesis count in the runs records
+   * - R5
+     - In a two-pass order the update pass sits inside the 14-cycle turnaround.
+     - moderate
+     - One pass a step, with each column's update fused with its next inner product.
+     - test=workload (group_cycles figure)
+   * - R6
+     - An R-store slot cannot hold R at working precision with the order and rates.
+     - moderate
+     - R is kept at 24-bit I and Q in 24 words. The word map is in the interface document.
+     - every readback check against the model
+   * - R7
+     - Readback returns data from two groups when a slot is rewritten during a stalled readback.
+     - moderate
+     - Slot interlock: a request for the open slot waits for it to complete, and the sequencer does not open a slot that
+       is being read. The first beat carries the group tag.
+     - test=backpressure, test=readback
+   * - R8
+     - The loading group has no hardware for its initial norms.
+     - moderate
+     - A squared-magnitude unit in each lane on the channel read data, and a second set of eight norm registers.
+     - test=workload (group_cycles figure)
+   * - R9
+     - Gated flops miss their synchronous reset when the gate closes at the first edge.
+     - moderate
+     - The synchronized reset is ORed into every gate enable.
+     - gate-level simulation from random and all-ones starts; four-state reset simulation
+   * - R10
+     - The R-store macros placed pins to back.
+     - moderate
+     - They face each other across one pin channel, the western one mirrored.
+     - floorplan check script
+   * - R11
+     - A 35 um spare grid leaves points beside the macros more than 25 um from a spare.
+     - moderate
+     - Grid pitch of at most 30 um, clear of macros and pin channels, coverage measured on the placed database.
+     - spare coverage script
+   * - R12
+     - The locked cell count is twice the planned size.
+     - none
+     - Not changed: the locked figure is a ceiling. The planned size is held by the sizing rule on the first synthesis.
+     - first synthesis count in the runs records
+   * - S1
+     - The scheduler requests the oldest complete slot and holds m_axis_rb_tready low. Half of the packet waits in the
+       SRAM while the writer moves on to that slot, so the packet ends with the next group's rows.
+     - serious
+     - Already closed by the interlock of R7, which decides in one clk_core cycle between the sequencer opening a slot
+       and the readback taking it. The interface states the outcome of each order.
+     - test=backpressure (readback stalled until the writer reaches the slot)
+   * - S2
+     - A channel, configuration or candidate packet that arrives while a list runs changes the data of groups not yet
+       evaluated, so one list is ranked on two sets of estimates.
+     - serious
+     - Settled in the interface: s_axis_tready stays low from a list's last beat until its last result has entered the
+       result FIFO, so every packet waits whole at the port.
+     - test=config (packets offered during a list)
+   * - S3
+     - rst_sched_n alone clears the FIFOs while the core keeps writing a packet, so a stream restarts without a header.
+     - serious
+     - Either reset clears the whole block in both domains, result writer and readback engine included.
+     - test=resets, test=reset_sweep
+   * - S4
+     - A reset synchronizer with an asynchronous clear changes ordinary flops' D inputs and clock-gate enables inside
+       their setup windows, which timing analysis cannot see.
+     - serious
+     - The reset synchronizers have no asynchronous clear, so assertion and release follow a clock edge and every reset
+       path is timed. The minimum reset length counts the extra cycles.
+     - timing of the reset paths in both modes; test=reset_sweep

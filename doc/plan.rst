@@ -1,0 +1,293 @@
+Chennai-GRE plan
+================
+
+Chennai-GRE ranks candidate groups of co-scheduled users for the uplink scheduler of one carrier of a 64T64R baseband
+SoC. You load the channel estimates of up to 64 users on 16 beam ports, the carrier's noise variance and a capacity
+table, and then a list of up to 128 candidate groups of up to 8 users. For each group the block runs a sorted QR
+decomposition by modified Gram-Schmidt, pivoting at each step to the remaining column of least norm. Each layer's SINR
+is its pivot norm over the noise variance, and a piecewise-linear table maps it to a layer rate. The sum of the layer
+rates is the group rate, which the result stream returns with the layer order. The R factor, layer order and rates of
+the last 16 groups stay in an R store, and you can read back any of the 15 complete ones.
+
+The block is one flat level, chennai_gre, on ASAP7, with about 50,000 standard cells and 12 SRAM macros. The ports,
+packets, results and resets that you see from outside are specified in the interface document. This plan gives the
+numerics, the pipeline, the clocking, the floorplan and the derived sizes.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Macros
+   * - Input unpack and configuration decode
+     - input register and skid buffer at the pins, header decode, store and configuration writes, list control
+     -
+   * - Channel store
+     - lane k's bank holds beam ports 4k to 4k+3 of all 64 users, two samples a word
+     - 4 fakeram7_128x64
+   * - Candidate store
+     - one group entry a word, group g of the list at address g
+     - 1 fakeram7_128x64
+   * - Group sequencer
+     - fetches a group, loads the working banks, steps the QR, starts the next group's load just in time
+     -
+   * - MAC lanes (4)
+     - one complex multiplier of four 18x18 multipliers each, accumulator, current and previous pivot column in
+       registers, squared-magnitude unit on the channel read data for the next group's norms
+     - 4 fakeregfile_64x64 (working columns, two groups)
+   * - Reciprocal square root
+     - normalize, table seed, one Newton step, saturation flag, diagonal of R
+     -
+   * - Norm downdate and pivot select
+     - reduces the lanes' partial sums, keeps two sets of eight norms, downdates by the squared magnitude of r, picks
+       the least
+     -
+   * - Capacity mapping
+     - log2 of the pivot norm minus log2 of the noise variance, table lookup and interpolation, group sum
+     - 1 fakeram7_64x28
+   * - R-factor store with readback
+     - 16 slots of 32 words, written by the sequencer, read 128 bits a cycle for readback, slot interlock
+     - 2 fakeram_256x64
+   * - Clock crossings
+     - result FIFO (8 x 65 bits) and readback FIFO (8 x 129 bits) with Gray pointers, readback request handshake
+     -
+
+A channel packet's four data beats each carry one sample for every lane, so the four banks are written in parallel.
+A candidate list's last beat starts the list. The sequencer reads each group's entry, checks it, and loads its up to
+eight columns from the channel banks into the free half of the working banks, while the squared-magnitude units form
+the initial norms. The QR then steps through the columns, the capacity unit maps each pivot norm as it is picked, and
+the sequencer writes the slot's 32 words into the R store and hands the result to the result writer, which puts it into
+the result FIFO towards clk_sched.
+
+Numerics
+--------
+
+The reference model is the bit-exact definition of every value below. All arithmetic is on integers, and a right shift
+rounds towards minus infinity unless a rounding constant is added first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - channel sample
+     - 16-bit signed I and Q, in units of the channel LSB
+   * - working entry
+     - 18-bit signed I and Q in channel LSBs, held in the 32-bit halves of a 64-bit working word (bits 17:0 of each half
+       are significant, the rest repeat the sign)
+   * - norm, pivot norm, noise variance
+     - 36-bit unsigned, in LSB squared
+   * - normalized pivot column
+     - 18-bit signed I and Q, 16 fraction bits
+   * - reciprocal square root
+     - 17-bit mantissa z in [2^16, 2^17) and shift s in 0 to 17, with 1/sqrt(n) close to z 2^(s-34)
+   * - R off-diagonal entry
+     - 24-bit signed I and Q, 6 fraction bits
+   * - R diagonal entry
+     - 24-bit unsigned, 6 fraction bits
+   * - r used for update and downdate
+     - 18-bit signed I and Q, integer (the inner product rounded at 16 fraction bits)
+   * - log2
+     - 14-bit: integer part in bits 13:8, eight fraction bits from the bits below the leading one
+   * - layer rate
+     - 16-bit unsigned, 12 fraction bits, bit/s/Hz
+   * - group rate
+     - sum of the eight layer rates, 19 bits, returned in a 32-bit field
+
+For a group with C users, columns C to 7 are zero and inactive, and a bad group has all eight columns zero. The initial
+norm of each column is exact. Each of the eight steps then does the following:
+
+#. The pivot is the remaining column with the least key (inactive, norm, column index), so active columns always come
+   first and ties go to the lower column.
+#. The pivot column gets the update still pending from the step before, and is normalized by z and s. A zero pivot norm
+   saturates the reciprocal square root: the step's normalized column is then zero, so that rounding residue in a
+   dependent column cannot spread into the columns after it.
+#. Every other remaining column, in ascending order, gets its pending update a - r q(prev), rounded at 16 fraction bits
+   and saturated to 18 bits, and then its inner product with the new pivot column. The inner product is kept exactly,
+   and rounded once to the 24-bit R entry and once to the 18-bit r.
+#. Each remaining column's norm is downdated by the squared magnitude of its 18-bit r, and clamped at zero.
+
+The reciprocal square root shifts the norm left by an even amount into [2^34, 2^36), takes a seed from a 48-entry
+table on the top six bits, and does one Newton step in three multiplies of 18 bits or less. Its largest relative error
+is 3.5e-4 over 20,000 random norms and the edge values (model check in the accuracy script). The diagonal of R is the
+top 18 bits of the shifted norm times z.
+
+Layer i's SINR in log2 is L(pivot norm) - L(noise variance), where L is the piecewise-linear log2 above. The table has
+64 segments of a quarter octave from a SINR of 2^-4 (-12 dB) to 2^12 (36 dB), and a SINR outside that range takes the
+end value. An inactive layer or a zero pivot norm has rate zero.
+
+Accuracy against a floating-point sorted QR and log2(1 + SINR) is measured by the accuracy script of the model, and its
+figures are in the runs records.
+
+Pipeline and cycle budget
+-------------------------
+
+Each lane owns four of the 16 rows. One step of the QR is one pass: the pivot column is read, updated and normalized
+while its reciprocal square root forms, and then each remaining column gets its pending update and its inner product
+with the new pivot, 8 cycles a column on one complex multiplier a lane (4 at step 0, which has no pending update).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Cycles
+   * - load of 32 samples a lane, with the initial norms
+     - 32
+   * - step 0: turnaround on the initial norms
+     - 14
+   * - step 0: normalize and 7 inner products
+     - 32
+   * - steps 1 to 7: turnaround, with the pivot column's update
+     - 98
+   * - steps 1 to 7: normalize
+     - 28
+   * - steps 1 to 7: update and inner product
+     - 168
+   * - total to the last pivot
+     - 372
+   * - capacity mapping, R-store write, result
+     - about 16
+   * - first channel read to result
+     - about 388
+
+The sequencer starts the next group's load about 32 cycles before the current group's last pivot, and never earlier
+than the 420-cycle budget allows, so every group, and not only one on an idle block, meets 420 cycles from its first
+channel read to its result. An assertion in the sequencer checks this for every group. The sustained rate is then one
+group per about 340 cycles against the 400 required.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup and hold uncertainty
+     - Logic
+   * - clk_core
+     - 1.176 ns (850 MHz)
+     - 35 and 8 ps
+     - input, stores, lanes, pivot, capacity, R store, write sides of the FIFOs
+   * - clk_sched
+     - 1.876 ns (533 MHz)
+     - 56 and 8 ps
+     - read sides of the FIFOs, request handshake, output registers
+
+The clocks are asynchronous. Each reset pin passes a two-flop synchronizer in its own domain with no asynchronous
+clear, so that assertion and release both follow a clock edge and every reset path is timed like data. Each
+synchronized reset also passes a two-flop synchronizer into the other domain, and each domain's reset is the OR of its
+own and the other's. Every other flop takes this reset synchronously. A reset pin must stay low for at least 8 periods of
+the slower clock. The bound comes from the own synchronizer (2 cycles to see the pin), the crossing into the other
+domain (2 cycles of the other clock, plus one for the sample that can miss), the reset distribution register, and one
+more edge through each clock gate, whose enable takes the reset. That is 6 periods of the slower clock at most, and 8
+leave margin for the phase of the two clocks.
+
+In test_mode each domain's reset follows its own pin, so that a tester controls it without the synchronizers.
+
+Two timing modes are signed off. In func both clocks run at speed with test_mode and scan_en at 0. In shift both clocks
+run at 10 ns with test_mode and scan_en at 1. Each mode is timed at SS (0.63 V, 100 C) with maximum RC and at FF with
+minimum RC, and TT is the typical corner for power and clock slew. The SRAM macros have only a typical timing view, so
+they carry a 10% derate, and every figure that depends on them is an estimate.
+
+Scan and clock gating
+---------------------
+
+Every flop except the reset synchronizers becomes a scan flop (SDFHx1, whose only output is inverting, so the chains
+invert). Eight chains are stitched by placement: seven on clk_core and one on clk_sched, balanced within each domain. No
+chain ends on a synchronizer's first stage. Scan ports stand in the RTL, with scan_out tied low until insertion.
+
+Clock gates (ICGx1 behind a wrapper) sit on each lane, on the capacity unit and on the readback engine. Their test
+enable is scan_en, and the synchronized reset is ORed into every gate enable, so that gated flops see their synchronous
+reset.
+
+Floorplan
+---------
+
+The die is a rectangle twice as wide as it is tall, at 53% starting utilization: standard-cell area at synthesis plus
+macro area, over the core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - fakeram7_128x64
+     - 16.72 x 21.60
+     - 5
+     - 1,806
+   * - fakeregfile_64x64
+     - 8.36 x 28.00
+     - 4
+     - 936
+   * - fakeram_256x64
+     - 16.72 x 42.00
+     - 2
+     - 1,405
+   * - fakeram7_64x28
+     - 14.63 x 6.00
+     - 1
+     - 88
+   * - total
+     -
+     - 12
+     - 4,235
+
+With about 7,000 um2 of cells the core is (7,000 + 4,235) / 0.53 = 21,200 um2, about 206 by 103 um. The outline is
+computed by the floorplan script from the synthesized area and is fixed at RTL freeze.
+
+* North band, about 15 um deep: the pin registers, with the input unpack at the west, the result FIFO in the middle, and
+  the readback FIFO and request handshake at the east, in the order of the pins above them.
+* South row: the eight lane macros flush with the south edge, lane k between x = 50k and 50k + 50 um. The channel bank
+  sits at the west of its lane, mirrored so that its pins face east, and the working bank at the east, with pins facing
+  west. The lane's datapath lies between and above them.
+* Centre, between lanes 1 and 2: pivot select, reciprocal square root and group sequencer, so that no lane is more than
+  about 75 um from the reduction. The table macro sits beside the capacity unit near the centre.
+* West, below the unpack: the candidate store, mirrored so that its pins face east.
+* East, below the readback FIFO: the two R-store macros face each other across one pin channel that opens north into
+  the readback logic, the western one mirrored.
+
+Macros sit flush with the core edge or at least 14 um from it, because shorter rows get no taps. Channels in front of
+macro pins keep a soft blockage and room for about five hold buffers on each macro input.
+
+The 335 stream pins lie on the north edge, from west to east: input stream, result stream, readback request, readback
+stream, each bus in bit order. This order is fixed at RTL freeze and kept through the B0 respin. The 22 clock, reset,
+scan and test pins lie on the south edge.
+
+Power grid
+----------
+
+The grid has M1 rails with M2 followpins, an M5 and M6 mesh, and M7 straps that are the block's power pins. The IR
+analysis feeds each rail where the parent's M8 straps cross the M7 straps, at the pitch given in the integration notes.
+Static drop is at most 3% per rail, with 3 mW for each fakeram_256x64, 1 mW for the fakeram7_64x28 and 2 mW for each
+other macro. Signals route on M2 to M7.
+
+Spare cells
+-----------
+
+Spare clusters hold NAND2x1, NOR2x1, INVx1, XOR2x1, AO22x1, AOI22x1, BUFx2 and SDFHx1. ASAP7 has no MUX2 cell, so
+AO22x1 with a spare inverter on the select stands in for one. Spares make at least 2% of cell area. The clusters lie on a
+grid of at most 30 um pitch, moved clear of macros and pin channels, with extra clusters around the pivot and capacity
+units, where the B0 changes land. Each type's distance to every core point is measured on the placed database, because a
+pitch alone does not guarantee 25 um beside the macros.
+
+B0 metal-only respin
+--------------------
+
+Both B0 changes reuse signals that A0 already has.
+
+#. A layer whose pivot norm's top four bits (35 to 32) are below the noise variance's top four bits reports zero rate.
+   The layer active bit, which already zeroes a layer's rate and keeps it out of the sum for groups of fewer than 8
+   users, gets a 4-bit comparator that clears it.
+#. A sticky result-header flag (beat 0, bit 17) records any saturated reciprocal square root. In A0 the saturation pulse
+   already feeds the per-group flag, and a constant drives bit 17 at the result FIFO's write input for header beats, so
+   the FIFO column, its read path and output flop exist. B0 adds a spare scan flop, set by saturation and cleared by the
+   core reset, on an ungated clk_core leaf and in a chain, and drives the FIFO input from it.
+
+The saturation pulse and the layer active bits carry keep attributes through synthesis and repair, and a script checks
+that the A0 netlist still has them.
