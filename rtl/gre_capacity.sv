@@ -242,7 +242,13 @@ module gre_capacity #(
       layer_rates <= '0;
       group_rate <= '0;
     end else if (valid_s6) begin
-      layer_rates[16*index_s6 +: 16] <= rate_s6;
+      // Decode the index against constant selects. Yosys reads a variable part-select on the left as a
+      // shift by a negative amount, and its written netlist then drops every layer above 0 in simulation.
+      for (int layer = 0; layer < 8; layer++) begin
+        if (index_s6 == 3'(layer)) begin
+          layer_rates[16*layer +: 16] <= rate_s6;
+        end
+      end
       group_rate <= group_rate + 19'(rate_s6);
     end
   end
