@@ -65,14 +65,19 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=reset_traffic",
-      "+test=reset_random +seed=3",
-      "+test=reset_sweep",
+      "+test=reset_random +seed=1",
+      "+test=reset_random +seed=2",
+      "+test=reset_sweep +pins=core",
+      "+test=reset_sweep +pins=sched",
+      "+test=reset_sweep +pins=both",
       "+test=readback",
       "+test=config",
       "+test=corners"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/gre_model.py",

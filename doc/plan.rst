@@ -111,16 +111,40 @@ norm of each column is exact. Each of the eight steps then does the following:
 #. Each remaining column's norm is downdated by the squared magnitude of its 18-bit r, and clamped at zero.
 
 The reciprocal square root shifts the norm left by an even amount into [2^34, 2^36), takes a seed from a 48-entry
-table on the top six bits, and does one Newton step in three multiplies of 18 bits or less. Its largest relative error
-is 3.5e-4 over 20,000 random norms and the edge values (model check in the accuracy script). The diagonal of R is the
+table on the top six bits, and does one Newton step in three multiplies of 18 bits or less. The diagonal of R is the
 top 18 bits of the shifted norm times z.
 
 Layer i's SINR in log2 is L(pivot norm) - L(noise variance), where L is the piecewise-linear log2 above. The table has
 64 segments of a quarter octave from a SINR of 2^-4 (-12 dB) to 2^12 (36 dB), and a SINR outside that range takes the
 end value. An inactive layer or a zero pivot norm has rate zero.
 
-Accuracy against a floating-point sorted QR and log2(1 + SINR) is measured by the accuracy script of the model, and its
-figures are in the runs records.
+The model's accuracy script compares it with a floating-point sorted QR and log2(1 + SINR) on 2,000 random groups of
+8 users. The last run gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Largest
+     - RMS
+   * - reciprocal square root, relative (20,008 norms)
+     - 3.51e-4
+     - 1.04e-4
+   * - pivot norm, relative
+     - 1.08e-3
+     - 8.5e-5
+   * - layer rate, SINR inside the table, bit/s/Hz
+     - 0.090
+     - 0.049
+   * - layer rate, SINR outside the table, bit/s/Hz
+     - 4.16
+     - 1.57
+   * - group rate, relative, every layer inside the table
+     - 5.4%
+     - 1.9%
+
+The pivot order matched the floating-point order in all 2,000 groups. Most of the in-range rate error comes from the
+piecewise-linear log2, and a SINR above 36 dB takes the table's last value.
 
 Pipeline and cycle budget
 -------------------------
@@ -129,34 +153,74 @@ Each lane owns four of the 16 rows. One step of the QR is one pass: the pivot co
 while its reciprocal square root forms, and then each remaining column gets its pending update and its inner product
 with the new pivot, 8 cycles a column on one complex multiplier a lane (4 at step 0, which has no pending update).
 
+The phases of one group on an idle block, from the engine bench's trace of its first group, are these:
+
 .. list-table::
    :header-rows: 1
 
    * - Phase
      - Cycles
-   * - load of 32 samples a lane, with the initial norms
-     - 32
-   * - step 0: turnaround on the initial norms
-     - 14
-   * - step 0: normalize and 7 inner products
-     - 32
-   * - steps 1 to 7: turnaround, with the pivot column's update
-     - 98
-   * - steps 1 to 7: normalize
-     - 28
-   * - steps 1 to 7: update and inner product
-     - 168
-   * - total to the last pivot
-     - 372
-   * - capacity mapping, R-store write, result
-     - about 16
+   * - load: 16 channel reads a lane, one every 2 cycles, with the initial norms, and the step 0 pick
+     - 38
+   * - steps 0 to 6: normalize, pending updates, inner products and the next pick
+     - 335
+   * - last root, capacity mapping, the last R-store words and the result
+     - 16
    * - first channel read to result
-     - about 388
+     - 389
 
-The sequencer starts the next group's load about 32 cycles before the current group's last pivot, and never earlier
-than the 420-cycle budget allows, so every group, and not only one on an idle block, meets 420 cycles from its first
-channel read to its result. An assertion in the sequencer checks this for every group. The sustained rate is then one
-group per about 340 cycles against the 400 required.
+The pivot turnaround is the critical loop. Its register stages, counted from the cycle t in which the sequencer issues
+the last inner-product row of a step, are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - t
+     - control register reaches the lane, working-bank read
+   * - t+1
+     - operand select into the multiplier's input registers
+   * - t+2
+     - partial products, as 18 x 9 halves
+   * - t+3
+     - product sums
+   * - t+4
+     - lane accumulator
+   * - t+5
+     - transport register towards the pivot unit in the centre
+   * - t+6
+     - sum of the four lanes with the rounding constant, saturation to the 18-bit r and the 24-bit R entry
+   * - t+7
+     - partial products of the squared magnitude of r; r and the R entry are stored
+   * - t+8
+     - downdate and clamp at zero
+   * - t+9
+     - running-minimum compare
+   * - t+10
+     - pivot out, into the reciprocal square root
+   * - t+11 to t+18
+     - reciprocal square root (8 stages), while the lanes already issue the pivot column's pending update and the
+       other columns' updates
+   * - t+19
+     - z and the shift registered for broadcast to the lanes
+   * - from t+20
+     - normalize of the pivot column at the next free multiplier slot
+
+The norms of a step arrive in ascending column order, so the running minimum keeps the lower column on a tie. At step 0
+the same minimum is taken over the initial norms as they load. The loop is longer than the 14 cycles first planned,
+because the reciprocal square root takes 8 stages at 1.176 ns. The cycle count stays within budget because the pivot
+column's pending update and the other columns' updates are issued while the root forms, so the multiplier is idle for
+only a few cycles a step.
+
+The sequencer starts the next group's load at the first inner product of step 5 of the current group, so the next
+group's step 0 follows the current group's last pivot. Channel reads that would collide with an update write-back in the
+working bank are skipped and retried. The engine's own bench measures 340 cycles a group sustained and at most 400 from
+first channel read to result (407 with a result writer that takes results 30% of the time). The top-level bench measures
+341 cycles a group over a list of 128 groups and a latency of 405 clk_core cycles on an idle block, which includes the
+store, the crossing and the output register. An assertion in the sequencer checks every group's cycles from its first
+channel read to its result against 420. Cycles in which the result writer refuses a result are not counted, because
+output back-pressure delays every group behind it and no schedule can bound it.
 
 Clocks, resets and modes
 ------------------------

@@ -26,9 +26,18 @@ module gre_axis_out #(
     end
   end
 
+  // Clear tlast, the payload's top bit, so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tpayload[WIDTH-1] <= 1'b0;
+    end else if (fifo_read) begin
+      tpayload[WIDTH-1] <= fifo_data[WIDTH-1];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (fifo_read) begin
-      tpayload <= fifo_data;
+      tpayload[WIDTH-2:0] <= fifo_data[WIDTH-2:0];
     end
   end
 

@@ -94,6 +94,9 @@ module gre_rsqrt #(
     count = 18;
     while (count > 2) begin
       kept = 0;
+      for (int row = 0; row < 18; row++) begin
+        reduced[row] = '0;
+      end
       for (int group = 0; group < count / 3; group++) begin
         reduced[kept] = rows[3*group] ^ rows[3*group+1] ^ rows[3*group+2];
         reduced[kept+1] = ((rows[3*group] & rows[3*group+1]) | (rows[3*group] & rows[3*group+2])
@@ -104,7 +107,9 @@ module gre_rsqrt #(
         reduced[kept] = rows[row];
         kept += 1;
       end
-      rows = reduced;
+      for (int row = 0; row < 18; row++) begin
+        rows[row] = reduced[row];
+      end
       count = kept;
     end
     return {rows[1], rows[0]};

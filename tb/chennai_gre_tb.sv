@@ -430,6 +430,7 @@ module chennai_gre_tb;
 
   task automatic check_readback(input int slot, input int expect_group, input int lower);
     int first;
+    int closest;
     if (expect_group == EXPECT_EMPTY) begin
       if (readback_mismatch(-1) >= 0)
         readback_failure(slot, -1, "empty (zeros)");
@@ -449,13 +450,19 @@ module chennai_gre_tb;
       return;
     end
     first = (lower < 0) ? segment_start : lower;
+    closest = lower;
     for (int group = first; group < groups_issued_end; group++) begin
       if (group_slot(group) == slot && readback_mismatch(group) < 0) begin
         note($sformatf("readback of slot %0d: group %0d, allowed from group %0d on", slot, group, lower));
         return;
       end
+      if (group_slot(group) == slot && readback_mismatch(group) != 0 && (closest < 0 || readback_mismatch(closest) == 0))
+        closest = group;
     end
-    readback_failure(slot, lower, $sformatf("one whole group in that slot from group %0d on", lower));
+
+    // report against the group whose first beat matches, if any
+    readback_failure(slot, closest, $sformatf("one whole group in that slot from group %0d on (compared with %0d)",
+                                              lower, closest));
   endtask
 
   // reset quiet check in the clk_core domain
