@@ -239,6 +239,10 @@ def readback():
         case.send(0, packet)
     case.send(1, list_packet([random_group(generator, list(range(32))) for _ in range(16)]))
     case.send(2, list_packet([random_group(generator, list(range(32)), 8) for _ in range(3)]))
+
+    # one-group lists whose slot a request races for
+    for trial in range(24):
+        case.send(3 + trial, list_packet([random_group(generator, list(range(32)), 8)]))
     case.write()
 
 
@@ -335,6 +339,11 @@ def corners():
     saturating_table = [((0xFF00 + generator.randrange(256)) << 12) | 0xFFF for _ in range(model.TABLE_ENTRIES)]
     case.send(6, config_packet(1 << 20, saturating_table))
     case.send(6, list_packet([random_group(generator, list(range(16)), 8) for _ in range(2)] + strong))
+
+    # noise variances whose leading one is far above the next one
+    for phase, noise_variance in ((7, (1 << 35) | (1 << 28)), (8, (1 << 33) | (1 << 20) | 1)):
+        case.send(phase, config_packet(noise_variance, table))
+        case.send(phase, list_packet(strong))
     case.write()
 
 

@@ -145,6 +145,7 @@ module chennai_gre_tb;
   logic [127:0] readback_buffer [0:15];
   real         readback_first_time;
   real         readback_last_time;
+  int          readback_group;
   int          reset_readback_beats;
 
   // finish
@@ -431,6 +432,7 @@ module chennai_gre_tb;
   task automatic check_readback(input int slot, input int expect_group, input int lower);
     int first;
     int closest;
+    readback_group = EXPECT_EMPTY;
     if (expect_group == EXPECT_EMPTY) begin
       if (readback_mismatch(-1) >= 0)
         readback_failure(slot, -1, "empty (zeros)");
@@ -440,6 +442,7 @@ module chennai_gre_tb;
     if (expect_group >= 0) begin
       if (readback_mismatch(expect_group) >= 0)
         readback_failure(slot, expect_group, $sformatf("exactly group %0d", expect_group));
+      readback_group = expect_group;
       note($sformatf("readback of slot %0d: group %0d, as expected", slot, expect_group));
       return;
     end
@@ -454,6 +457,7 @@ module chennai_gre_tb;
     for (int group = first; group < groups_issued_end; group++) begin
       if (group_slot(group) == slot && readback_mismatch(group) < 0) begin
         note($sformatf("readback of slot %0d: group %0d, allowed from group %0d on", slot, group, lower));
+        readback_group = group;
         return;
       end
       if (group_slot(group) == slot && readback_mismatch(group) != 0 && (closest < 0 || readback_mismatch(closest) == 0))
@@ -464,6 +468,11 @@ module chennai_gre_tb;
     readback_failure(slot, closest, $sformatf("one whole group in that slot from group %0d on (compared with %0d)",
                                               lower, closest));
   endtask
+
+  // scan outputs in functional mode
+  always @(posedge clk_core)
+    if (monitors_on && !test_mode && !scan_en && scan_out != 8'd0)
+      fail($sformatf("scan_out is %h in functional mode", scan_out));
 
   // reset quiet check in the clk_core domain
   always @(posedge clk_core)
@@ -936,7 +945,87 @@ module chennai_gre_tb;
     request(3, list_first + 3);
     request(2, list_first + 18);
     wait_readbacks(1000);
+
+    run_open_race(3);
     read_all_slots();
+  endtask
+
+  // request a slot from before to after the sequencer opens it
+  // The winner depends only on the clk_core cycle in which the request arrives, so the groups returned must switch
+  // once, from the old group to the new one, as the request moves later against the list. Where both arrive in one
+  // cycle the sequencer must win, which the port shows only as a whole packet of the new group.
+  task automatic run_open_race(input int first_phase);
+    int phase;
+    int group;
+    int slot;
+    int lists_before;
+    int delay;
+    real offset;
+    real old_latest;
+    real new_earliest;
+    int old_count;
+    int new_count;
+    old_latest = -1.0e9;
+    new_earliest = 1.0e9;
+    old_count = 0;
+    new_count = 0;
+    phase = first_phase;
+    while (phase_packet(phase) >= 0) begin
+      group = phase_first_group(phase);
+      slot = group_slot(group);
+      if (slot_group[slot] != group - 16)
+        fail($sformatf("race: slot %0d holds group %0d before group %0d", slot, slot_group[slot], group));
+
+      // stall the readback stream past the group, so that a readback sharing the slot with it returns a mix
+      readback_ready_mode = READY_HOLD;
+
+      // offer the request from 6 clk_core cycles before the list to 17 after it
+      lists_before = lists_accepted;
+      requests_accepted = 0;
+      delay = phase - first_phase - 6;
+      if (delay < 0) begin
+        request(slot, EXPECT_AUTO);
+        wait_core(-delay);
+        queue_phase(phase);
+      end else begin
+        queue_phase(phase);
+        wait_core(delay);
+        request(slot, EXPECT_AUTO);
+      end
+      wait (requests_accepted > 0 && lists_accepted > lists_before);
+      offset = request_accept_time - list_accept_time;
+      wait_sched(400);
+      readback_ready_mode = READY_ALWAYS;
+      wait_readbacks(2000);
+      wait_results(groups_issued_end, 3000);
+
+      // sort the outcome by request time
+      if (readback_group == group) begin
+        new_count++;
+        if (offset < new_earliest)
+          new_earliest = offset;
+      end else if (readback_group == group - 16) begin
+        old_count++;
+        if (offset > old_latest)
+          old_latest = offset;
+      end else begin
+        fail($sformatf("race: readback of slot %0d returned group %0d, neither %0d nor %0d", slot, readback_group,
+                       group - 16, group));
+      end
+      note($sformatf("race: request %0.3f ns after the list, slot %0d returned the %s group", offset, slot,
+                     readback_group == group ? "new" : "old"));
+      phase++;
+    end
+
+    // check one switch inside the sweep
+    if (old_count == 0 || new_count == 0)
+      fail($sformatf("race: %0d old and %0d new groups returned, so the sweep missed the opening", old_count,
+                     new_count));
+    if (old_latest >= new_earliest)
+      fail($sformatf("race: the old group returned to a request %0.3f ns after the list, the new one already at %0.3f ns",
+                     old_latest, new_earliest));
+    note($sformatf("race: %0d old and %0d new groups, switch between %0.3f and %0.3f ns after the list", old_count,
+                   new_count, old_latest, new_earliest));
   endtask
 
   // configuration between lists and input held while a list runs
@@ -985,6 +1074,8 @@ module chennai_gre_tb;
     run_phase(4, "noise variance 1");
     run_phase(5, "random table");
     run_phase(6, "table that saturates the layer rate");
+    run_phase(7, "noise variance with bits 35 and 28 set");
+    run_phase(8, "noise variance with bits 33, 20 and 0 set");
     read_all_slots();
   endtask
 
@@ -1044,6 +1135,7 @@ module chennai_gre_tb;
     readback_held_last = 1'b0;
     readback_first_time = 0.0;
     readback_last_time = 0.0;
+    readback_group = EXPECT_EMPTY;
     request_accept_time = 0.0;
     reset_readback_beats = 0;
     for (int slot = 0; slot < 16; slot++)
