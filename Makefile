@@ -1,0 +1,110 @@
+# Chennai-GRE build
+
+DESIGN := chennai_gre
+BUILD := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+THREADS := 8
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+SETUP := flow/setup.tcl flow/settings.tcl flow/libraries.tcl
+SDC := constraints/chennai_gre.sdc
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+.PHONY: all synth floorplan place checks check-floorplan ci-flow early picture clean-flow FORCE
+
+all: place
+
+# Rebuild a stage only when the content of its inputs changes
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp $(@F) changed"; fi
+endef
+
+# Synthesis
+synth: $(BUILD)/1_synth.v
+
+$(STAMPS)/synth: FORCE $(RTL_FILES) flow/synth.tcl flow/libraries.tcl
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or empty"; exit 1; }
+	$(content_stamp)
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth
+	@mkdir -p $(LOGS) $(REPORTS)
+	GRE_RTL_FILES="$(RTL_FILES)" GRE_NETLIST=$@ GRE_REPORTS=$(REPORTS)/synth \
+	  yosys -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	@grep -E "Number of cells|Chip area" $(REPORTS)/synth/synth_stat.txt | tail -2
+
+# Floorplan, pins, grid and scan swap
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(STAMPS)/floorplan: FORCE $(BUILD)/1_synth.v flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl $(SETUP) $(SDC)
+	$(content_stamp)
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
+	@mkdir -p $(LOGS)
+	GRE_NETLIST=$(BUILD)/1_synth.v GRE_OUTPUT=$@ \
+	  $(OPENROAD) -log $(LOGS)/2_floorplan.log flow/floorplan.tcl > /dev/null || { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
+
+# Placement, scan stitch, spares and repair
+place: $(BUILD)/3_place.odb
+
+PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/place.tcl flow/scan.tcl flow/spares.tcl flow/report.tcl $(SETUP) $(SDC)
+
+$(STAMPS)/place: FORCE $(PLACE_INPUTS)
+	$(content_stamp)
+
+$(BUILD)/3_place.odb: $(STAMPS)/place
+	@mkdir -p $(LOGS)
+	GRE_INPUT=$(BUILD)/2_floorplan.odb GRE_OUTPUT=$@ GRE_REPORTS=$(REPORTS) \
+	  $(OPENROAD) -log $(LOGS)/3_place.log flow/place.tcl > /dev/null || { tail -20 $(LOGS)/3_place.log; exit 1; }
+	@cat $(REPORTS)/3_place.figures
+
+# Quick placement for CI, without timing-driven placement and setup repair
+$(STAMPS)/ci-place: FORCE $(PLACE_INPUTS)
+	$(content_stamp)
+
+$(BUILD)/ci/3_place.odb: $(STAMPS)/ci-place
+	@mkdir -p $(LOGS) $(@D)
+	GRE_INPUT=$(BUILD)/2_floorplan.odb GRE_OUTPUT=$@ GRE_REPORTS=$(REPORTS)/ci GRE_QUICK=1 \
+	  $(OPENROAD) -log $(LOGS)/ci_place.log flow/place.tcl > /dev/null || { tail -20 $(LOGS)/ci_place.log; exit 1; }
+	@cat $(REPORTS)/ci/3_place.figures
+
+# Flow checks on a placed database
+CHECK_DB ?= $(BUILD)/3_place.odb
+
+checks:
+	@for mode in flow func shift; do \
+	  echo "checks in mode $$mode"; \
+	  GRE_MODE=$$mode GRE_INPUT=$(CHECK_DB) $(OPENROAD) -log $(LOGS)/checks_$$mode.log flow/checks.tcl > /dev/null \
+	    || { grep -E "^FAIL|CHECKS" $(LOGS)/checks_$$mode.log | tail -30; exit 1; }; \
+	  grep -E "CHECKS" $(LOGS)/checks_$$mode.log; \
+	done
+
+check-floorplan:
+	GRE_INPUT=$(CHECK_DB) GRE_SETTINGS=$(or $(SETTINGS),flow/settings.tcl) \
+	  $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null \
+	  || { grep -E "^(ok|FAIL) |^     chain|FLOORPLAN" $(LOGS)/check_floorplan.log; exit 1; }
+	@grep -E "^(ok|FAIL) |^     chain|FLOORPLAN" $(LOGS)/check_floorplan.log
+
+ci-flow:
+	$(MAKE) $(BUILD)/ci/3_place.odb
+	$(MAKE) checks CHECK_DB=$(BUILD)/ci/3_place.odb
+	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/ci/3_place.odb
+	$(MAKE) early CHECK_DB=$(BUILD)/ci/3_place.odb
+
+# Constraints and taps by the sign-off command
+early:
+	signoff run signoff/$(DESIGN).toml --early $(CHECK_DB)
+
+# Layout picture
+picture: $(BUILD)/3_place.png
+
+$(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/layout_picture.py
+	GRE_INPUT=$(BUILD)/3_place.odb GRE_DEF=$(BUILD)/3_place.def $(OPENROAD) -log $(LOGS)/picture_def.log flow/write_def.tcl > /dev/null
+	klayout -b -r flow/layout_picture.py -rd def_file=$(BUILD)/3_place.def -rd png=$@ > $(LOGS)/picture.log 2>&1 || { tail $(LOGS)/picture.log; exit 1; }
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,166 @@
+# Chennai-GRE spare cells
+
+# Collect the areas that spares must stay clear of
+# These are the macros with their halos and pin channels, and the pin band along the north edge.
+proc gre_spare_keepouts {} {
+  global macro_halo pin_channel_depth
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($dbu) - $macro_halo}]
+    set y0 [expr {[$box yMin] / double($dbu) - $macro_halo}]
+    set x1 [expr {[$box xMax] / double($dbu) + $macro_halo}]
+    set y1 [expr {[$box yMax] / double($dbu) + $macro_halo}]
+    if {[$inst getOrient] eq "MY"} {
+      set x1 [expr {$x1 + $pin_channel_depth}]
+    } else {
+      set x0 [expr {$x0 - $pin_channel_depth}]
+    }
+    lappend keepouts [list $x0 $y0 $x1 $y1]
+  }
+  set core [$block getCoreArea]
+  lappend keepouts [list -1e3 [expr {[$core yMax] / double($dbu) - 3.0}] 1e6 1e6]
+  return $keepouts
+}
+
+proc gre_spare_free {x y keepouts} {
+  foreach box $keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Move a grid node to the nearest free point inside the core
+proc gre_spare_move {x y keepouts core} {
+  lassign $core cx0 cy0 cx1 cy1
+  if {[gre_spare_free $x $y $keepouts]} {
+    return [list $x $y]
+  }
+  for {set radius 1.08} {$radius < 60.0} {set radius [expr {$radius + 1.08}]} {
+    set best {}
+    for {set step 0} {$step < 32} {incr step} {
+      set angle [expr {$step * 3.14159265 / 16}]
+      set nx [expr {$x + $radius * cos($angle)}]
+      set ny [expr {$y + $radius * sin($angle)}]
+      if {$nx < $cx0 + 3 || $nx > $cx1 - 6 || $ny < $cy0 + 1 || $ny > $cy1 - 2} {
+        continue
+      }
+      if {[gre_spare_free $nx $ny $keepouts]} {
+        return [list $nx $ny]
+      }
+    }
+  }
+  error "spares: no free point near ($x, $y)"
+}
+
+# Insert spare clusters on a grid, with extra clusters around the pivot and capacity logic
+proc gre_insert_spares {} {
+  global spare_pitch spare_share spare_masters spare_vt
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set cx0 [expr {[$core xMin] / double($dbu)}]
+  set cy0 [expr {[$core yMin] / double($dbu)}]
+  set cx1 [expr {[$core xMax] / double($dbu)}]
+  set cy1 [expr {[$core yMax] / double($dbu)}]
+
+  # Measure the cell area that the spares are sized against
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+      set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+  }
+
+  # Lay the grid nodes at the centres of equal tiles
+  set columns [expr {int(ceil(($cx1 - $cx0) / $spare_pitch))}]
+  set rows [expr {int(ceil(($cy1 - $cy0) / $spare_pitch))}]
+  set step_x [expr {($cx1 - $cx0) / $columns}]
+  set step_y [expr {($cy1 - $cy0) / $rows}]
+  set nodes {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      lappend nodes [list [expr {$cx0 + ($column + 0.5) * $step_x}] [expr {$cy0 + ($row + 0.5) * $step_y}]]
+    }
+  }
+  set centre_x [expr {($cx0 + $cx1) / 2}]
+  set centre_y [expr {($cy0 + $cy1) / 2}]
+  foreach {dx dy} {-0.5 -0.5 0.5 -0.5 -0.5 0.5 0.5 0.5} {
+    lappend nodes [list [expr {$centre_x + $dx * $step_x}] [expr {$centre_y + $dy * $step_y}]]
+  }
+  puts [format "spares: %d x %d grid at %.1f x %.1f um, %d clusters" $columns $rows $step_x $step_y [llength $nodes]]
+
+  # Size each cluster
+  set masters {}
+  set set_area 0.0
+  foreach name $spare_masters {
+    set master [$db findMaster ${name}_ASAP7_75t_$spare_vt]
+    if {$master eq "NULL"} {
+      error "spares: no master ${name}_ASAP7_75t_$spare_vt"
+    }
+    lappend masters $master
+    set set_area [expr {$set_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  set tie_master [$db findMaster TIELOx1_ASAP7_75t_$spare_vt]
+  set sets [expr {int(ceil($spare_share * $cell_area / ([llength $nodes] * $set_area)))}]
+  puts [format "spares: %d sets a cluster, %.1f um2 against %.1f um2 of cells" $sets \
+    [expr {$sets * $set_area * [llength $nodes]}] $cell_area]
+
+  # Place each cluster as a block of rows, inputs tied low
+# Spare flops sit on the ungated clk_core net, so that a B0 flop needs only its data rewired and the tree already reaches it.
+set clock_net [[$block findBTerm clk_core] getNet]
+  set keepouts [gre_spare_keepouts]
+  set row_height 0.27
+  set site_width 0.054
+  set cluster 0
+  set untouchable {}
+  foreach node $nodes {
+    lassign [gre_spare_move {*}$node $keepouts [list $cx0 $cy0 $cx1 $cy1]] x y
+    set x [expr {$cx0 + round(($x - $cx0) / $site_width) * $site_width}]
+    set y [expr {$cy0 + round(($y - $cy0) / $row_height) * $row_height}]
+    set tie [odb::dbInst_create $block $tie_master spare_${cluster}_tie]
+    set low [odb::dbNet_create $block spare_${cluster}_low]
+    [$tie findITerm L] connect $low
+    $tie setLocation [expr {round($x * $dbu)}] [expr {round(($y - $row_height) * $dbu)}]
+    $tie setPlacementStatus PLACED
+    lappend untouchable $tie
+    for {set copy 0} {$copy < $sets} {incr copy} {
+      set cursor $x
+      foreach master $masters {
+        set type [string map {_ASAP7_75t_ _} [$master getName]]
+        set inst [odb::dbInst_create $block $master spare_${cluster}_${copy}_[lindex [split $type _] 0]]
+        foreach iterm [$inst getITerms] {
+          if {[[$iterm getMTerm] getName] eq "CLK"} {
+            $iterm connect $clock_net
+          } elseif {[$iterm isInputSignal]} {
+            $iterm connect $low
+          }
+        }
+        $inst setLocation [expr {round($cursor * $dbu)}] [expr {round(($y + $copy * $row_height) * $dbu)}]
+        $inst setPlacementStatus PLACED
+        if {![$master isSequential]} {
+          lappend untouchable $inst
+        }
+        set cursor [expr {$cursor + [$master getWidth] / double($dbu)}]
+      }
+    }
+    $low setDoNotTouch 1
+    incr cluster
+  }
+
+  # Connect supplies before dont_touch, which global_connect respects
+  gre_connect_supplies
+  foreach inst $untouchable {
+    $inst setDoNotTouch 1
+  }
+}
