@@ -139,7 +139,9 @@ the south edge.
 
 All streams follow AXI4-Stream: a beat transfers on a rising edge where tvalid and tready are both high, a source holds
 tdata and tlast stable while tvalid is high and tready low, and tvalid never waits for tready. Every stream input goes
-straight into a flip-flop and every stream output comes straight from one.
+straight into a flip-flop and every stream output comes straight from one, with two exceptions that AXI4-Stream makes
+necessary: m_axis_res_tready and m_axis_rb_tready reach the enables of their output registers through one gate, and
+rb_req_valid reaches the ready register through one gate.
 
 Electrical assumptions at the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -441,13 +443,17 @@ configuration packet must be sent before the first list after a reset.
 
 A reset pin must stay low for at least 8 periods of the slower clock (15 ns at the functional clocks). That covers the
 own synchronizer, the synchronizer into the other domain, the reset distribution register and the clock gates, whose
-enables take the reset. A shorter pulse may be missed or may reset only one domain.
+enables take the reset. The longest chain, from rst_core_n to the core-side registers of the crossings, needs the pin low
+for 7 clk_core periods plus one clk_sched period (10.1 ns). A shorter pulse may be missed or may reset only one domain.
 
-s_axis_tready is low while the clk_core logic is in reset, and rb_req_ready while the clk_sched logic is. Because each
-domain also takes the other domain's reset, both stay low until both domains are out of reset. s_axis_tready rises no
-later than 4 clk_core cycles after the core logic leaves reset, and rb_req_ready no later than 4 clk_sched cycles after
-the scheduler logic does. A transfer offered in the first cycle in which the ready is high is accepted. A transfer in the
-two cycles after a reset pin falls, before the synchronizer has acted, may be accepted and then lost.
+s_axis_tready is low while the clk_core logic is in reset, and rb_req_ready while the clk_sched logic is. Each domain
+also takes the other domain's reset, so s_axis_tready stays low until both domains are out of reset. The clk_sched logic
+leaves reset a few clk_core cycles before the core logic, so rb_req_ready can rise first. A request that transfers then is
+held in the handshake and served once the core logic is out of reset, so it is never lost. s_axis_tready rises within 12
+clk_core cycles of the rising edge of the later reset pin, and rb_req_ready within 10 clk_sched cycles. A transfer offered
+in the first cycle in which the ready is high is accepted. A transfer in the cycles after a reset pin falls and before
+its synchronizers have acted (up to 5 clk_core cycles for rst_core_n, and up to 5 cycles of each clock for rst_sched_n)
+may be accepted and then lost, and output beats already in a FIFO can still leave then, so a packet may be cut short.
 
 With test_mode high, each domain's reset follows its own pin directly, without the synchronizers and without the other
 domain's reset, so that a tester controls it.

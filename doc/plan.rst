@@ -302,12 +302,15 @@ macro area, over the core area.
      - 12
      - 4,235
 
-With about 7,000 um2 of cells the core is (7,000 + 4,235) / 0.53 = 21,200 um2, about 206 by 103 um. The outline is
-computed by the floorplan script from the synthesized area and is fixed at RTL freeze.
+The plan started from about 7,000 um2 of cells, which gave a core of about 206 by 103 um. The first synthesis at full
+size gave 14,387 um2 of cells (118,566 cells, see the runs records), so the floorplan script computes the core from the
+measured area: (14,387 + 4,234) / 0.53 = 35,130 um2, a core of 265.25 by 132.57 um at 52.96% starting utilization. The
+outline is fixed at RTL freeze.
 
 * North band, about 15 um deep: the pin registers, with the input unpack at the west, the result FIFO in the middle, and
   the readback FIFO and request handshake at the east, in the order of the pins above them.
-* South row: the eight lane macros flush with the south edge, lane k between x = 50k and 50k + 50 um. The channel bank
+* South row: the eight lane macros flush with the south edge, lane k in the k-th quarter of the core width (66.3 um a
+  lane at the measured outline). The channel bank
   sits at the west of its lane, mirrored so that its pins face east, and the working bank at the east, with pins facing
   west. The lane's datapath lies between and above them.
 * Centre, between lanes 1 and 2: pivot select, reciprocal square root and group sequencer, so that no lane is more than

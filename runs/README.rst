@@ -1,0 +1,50 @@
+Runs
+====
+
+One row for each run that decided something. WNS, TNS and hold are clk_core figures at the corner named, in ps; the
+placement figures use ideal clocks with the SDC's uncertainty and 5% derates. Area is standard-cell area in um2 without
+macros. A dash means that the stage does not give the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (SS)
+     - TNS (SS)
+     - Hold (FF)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - first synthesis
+     - 0cac8df
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 14,326
+     - first_synthesis.rst
+   * - mutants baseline
+     - 0cac8df
+     - RTL bench as Yosys reads it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants_baseline.rst
+   * - placement at full size
+     - 4a8e456
+     - detailed placement
+     - -30.1
+     - -3,859
+     - -9.3
+     - -
+     - -
+     - 16,364
+     - placement_first.rst
