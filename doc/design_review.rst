@@ -29,14 +29,14 @@ plusargs.
      - serious
      - Each reset is synchronized into both domains and clears the whole block. The ready outputs stay low until both
        domains are out of reset. The minimum reset length covers the slower clock.
-     - test=resets, test=reset_sweep
+     - test=reset_traffic, test=reset_random, test=reset_sweep
    * - R3
      - The reserved sticky-flag bit, tied off in A0, lets synthesis delete its FIFO column and output flop, and the
        saturation net, which B0 needs.
      - serious
      - The constant drives the FIFO's write input for header beats only; the saturation pulse and layer active bits are
        kept through synthesis; A0 carries a per-group saturation flag.
-     - netlist check of the B0 hooks after synthesis; test=corners (saturation flag)
+     - B0 hook check of the synthesized netlist (make check-b0-hooks, in CI); test=corners (saturation flag)
    * - R4
      - The sizing rule picks 3 lanes once the 4-lane count passes 54,000, and 3 lanes cannot split four banks evenly.
      - serious
@@ -72,12 +72,12 @@ plusargs.
      - The R-store macros placed pins to back.
      - moderate
      - They face each other across one pin channel, the western one mirrored.
-     - floorplan check script
+     - floorplan check (make check-floorplan, in CI)
    * - R11
      - A 35 um spare grid leaves points beside the macros more than 25 um from a spare.
      - moderate
      - Grid pitch of at most 30 um, clear of macros and pin channels, coverage measured on the placed database.
-     - spare coverage script
+     - spare pitch of 30 um in the flow settings; the coverage script on the placed database is not written yet
    * - R12
      - The locked cell count is twice the planned size.
      - none
@@ -101,7 +101,7 @@ plusargs.
      - rst_sched_n alone clears the FIFOs while the core keeps writing a packet, so a stream restarts without a header.
      - serious
      - Either reset clears the whole block in both domains, result writer and readback engine included.
-     - test=resets, test=reset_sweep
+     - test=reset_traffic, test=reset_random, test=reset_sweep
    * - S4
      - A reset synchronizer with an asynchronous clear changes ordinary flops' D inputs and clock-gate enables inside
        their setup windows, which timing analysis cannot see.

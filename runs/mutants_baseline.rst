@@ -43,7 +43,35 @@ on the left of an assignment is in the RTL.
      - pass
      - pass
 
-Survivors, each still to be answered by a better test: the noise variance's log2 at bit 35 (no test sets that bit),
-the reset values of the readback request's held slot (bit 3) and of the result writer's count of results left (bit 7),
-lane 0's clock-gate enable stuck at 1 (power only), the pivot unit's load condition of part_column_s1, and the
-sequencer's waiting_pick on a group start.
+Survivors and the tests that followed
+-------------------------------------
+
+The six survivors of that run were answered as follows (commit d0e48dc, mutants 28 of 30 and 17 of 20 caught):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+   * - 6, log2 of the noise variance ignores bit 35 when it looks at bit 28
+     - caught: the corners run now uses noise variances 2^35 + 2^28 and 2^33 + 2^20 + 1
+   * - 9, reset value of the readback request's held slot, bit 3
+     - survives, and no port shows it in functional mode: the held slot is read only after a request has been
+       accepted, which also loads it, and the core side's reset acts no later than a toggle could
+   * - 13, reset value of the result writer's count of results left, bit 7
+     - survives, no port shows it: the list start loads the count in the cycle that starts the list, and both are
+       cleared by the same reset
+   * - 91, lane 0's clock-gate enable stuck at 1
+     - survives, power only: every register behind the gate has its own enable or is read only under a valid bit that
+       was in the gate's enable when it captured
+   * - 100, load condition of the pivot unit's part_column_s1 inverted
+     - survives, equivalent: the inverted condition captures the same column, because loads never come in
+       consecutive cycles and the column changes only at a load
+   * - 109, waiting_pick after a group start inverted
+     - survives, timing only: pivot picks slip by a cycle, the workload's figures move from 405 and 341 to 411 and
+       346, inside the goals, and every result and readback is unchanged; only an exact cycle count would catch it,
+       and the specification gives none
+
+The readback run also gained a sweep of the race between the sequencer opening a slot and a readback taking it, and
+every run checks that scan_out stays low in functional mode. Both new checks failed on copies of the RTL with the
+sequencer's priority removed and with scan_out forced high.
