@@ -29,6 +29,12 @@ hierarchy -check -top $top
 # Their flops are then found by name for the scan exclusions, the chain ends and the crossing checks.
 setattr -set keep 1 */w:$sync_register_pattern
 
+# Keep one valid pipeline a lane
+# Flat synthesis merges the lanes' identical valid pipelines into lane 0's copy, which then drives the squarers of
+# all four lanes across the die. Keeping the register cells leaves each lane its own copy.
+yosys proc
+setattr -set keep 1 w:*.u_lane.valid_s* w:*.u_lane.load_valid_s* %u %ci1 c:* %i
+
 # Elaborate and flatten
 synth -top $top -flatten -run :fine
 synth -top $top -flatten -noabc -run fine:check
