@@ -13,7 +13,7 @@ SETUP := flow/setup.tcl flow/settings.tcl flow/libraries.tcl
 SDC := constraints/chennai_gre.sdc
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan place checks check-floorplan check-b0-hooks ci-flow early picture clean-flow FORCE
+.PHONY: all synth floorplan place cts groute checks check-floorplan check-b0-hooks ci-flow early picture clean-flow FORCE
 
 all: place
 
@@ -61,6 +61,30 @@ $(BUILD)/3_place.odb: $(STAMPS)/place
 	GRE_INPUT=$(BUILD)/2_floorplan.odb GRE_OUTPUT=$@ GRE_REPORTS=$(REPORTS) \
 	  $(OPENROAD) -log $(LOGS)/3_place.log flow/place.tcl > /dev/null || { tail -20 $(LOGS)/3_place.log; exit 1; }
 	@cat $(REPORTS)/3_place.figures
+
+# Clock tree, timing and hold repair
+cts: $(BUILD)/4_cts.odb
+
+$(STAMPS)/cts: FORCE $(BUILD)/3_place.odb flow/clock.tcl flow/report.tcl $(SETUP) $(SDC)
+	$(content_stamp)
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts
+	@mkdir -p $(LOGS)
+	GRE_INPUT=$(BUILD)/3_place.odb GRE_OUTPUT=$@ GRE_REPORTS=$(REPORTS) \
+	  $(OPENROAD) -log $(LOGS)/4_cts.log flow/clock.tcl > /dev/null || { tail -20 $(LOGS)/4_cts.log; exit 1; }
+	@cat $(REPORTS)/4_cts.figures
+
+# Global route
+groute: $(BUILD)/5_1_grt.odb
+
+$(STAMPS)/groute: FORCE $(BUILD)/4_cts.odb flow/route.tcl flow/report.tcl $(SETUP) $(SDC)
+	$(content_stamp)
+
+$(BUILD)/5_1_grt.odb: $(STAMPS)/groute
+	@mkdir -p $(LOGS)
+	GRE_INPUT=$(BUILD)/4_cts.odb GRE_OUTPUT=$@ GRE_REPORTS=$(REPORTS) \
+	  $(OPENROAD) -log $(LOGS)/5_1_grt.log flow/route.tcl > /dev/null || { tail -20 $(LOGS)/5_1_grt.log; exit 1; }
+	@cat $(REPORTS)/5_1_grt.figures
 
 # Quick placement for CI, without timing-driven placement and setup repair
 $(STAMPS)/ci-place: FORCE $(PLACE_INPUTS)

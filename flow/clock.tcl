@@ -1,15 +1,73 @@
 # Chennai-GRE clock tree
 
 source [file dirname [info script]]/setup.tcl
+if {[info exists ::env(GRE_THREADS)]} {
+  set_thread_count $::env(GRE_THREADS)
+}
 set stage_dir [file dirname $::env(GRE_OUTPUT)]
 set report_dir $::env(GRE_REPORTS)
 file mkdir $report_dir
+source $flow_root/flow/report.tcl
 
 gre_read_design $::env(GRE_INPUT)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 
-# Take the SRAM clock pins off the net
+# Find the leaf nets of a clock tree below one net
+# Only tree buffers are followed, so a leaf below a clock gate belongs to the gate and not to the net above it.
+proc gre_clock_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set drives_registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        set drives_registers 1
+      }
+    }
+    if {$drives_registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Find the leaf net whose driver lies nearest a pin
+# A macro's clock pin lies well inside its outline, so its own shape is measured and not the macro origin.
+proc gre_nearest_leaf {leaves iterm} {
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e18
+  foreach net $leaves {
+    foreach candidate [$net getITerms] {
+      if {![$candidate isOutputSignal]} {
+        continue
+      }
+      lassign [[$candidate getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# Take the SRAM clock pins off their nets
 # The tree builder would give the macros a tree of their own, clocked well before the registers. They join the register tree afterwards.
 set macro_clocks {}
 foreach inst [$block getInsts] {
@@ -17,7 +75,7 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
       lappend macro_clocks $iterm [$iterm getNet]
       $iterm disconnect
     }
@@ -26,30 +84,61 @@ foreach inst [$block getInsts] {
 puts "clock: [expr {[llength $macro_clocks] / 2}] macro clock pins held back"
 
 # Build the trees
+# The builder gives each clock gate its own tree and then balances the gated trees against the free one with delay buffers.
+set start [clock seconds]
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_$primary_vt \
   -buf_list [list BUFx4f_ASAP7_75t_$primary_vt BUFx6f_ASAP7_75t_$primary_vt BUFx12f_ASAP7_75t_$primary_vt] \
   -sink_clustering_enable -apply_ndr none
+puts "clock tree: [expr {[clock seconds] - $start}] s"
 
-# Hang the SRAM clock pins on the register tree
+# Hang each SRAM clock pin on the nearest leaf of its own tree
 foreach {iterm net} $macro_clocks {
-  $iterm connect $net
+  set leaf [gre_nearest_leaf [gre_clock_leaves $net] $iterm]
+  if {$leaf eq ""} {
+    set leaf $net
+  }
+  $iterm connect $leaf
+  puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
 }
 repair_clock_nets
 detailed_placement
+gre_connect_supplies
+report_cts -out_file $report_dir/4_1_tree.cts.rpt
 gre_save $stage_dir/4_1_tree.odb
 
-# Time with the built tree and repair hold at both corners
+# Read the constraints again with the tree built
 # The port budgets follow the tree, so the SDC is read again once the tree is marked as built.
 set ::clock_tree_built 1
 gre_read_sdc flow
 estimate_parasitics -placement
+report_clock_skew -setup -scenes ss > $report_dir/4_1_tree.skew.rpt
+report_clock_skew -hold -scenes ff >> $report_dir/4_1_tree.skew.rpt
+report_clock_latency -scenes ss > $report_dir/4_1_tree.latency.rpt
+report_clock_latency -scenes ff >> $report_dir/4_1_tree.latency.rpt
+gre_report $report_dir/4_1_tree
+
+# Repair setup at SS
+set start [clock seconds]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+puts "repair setup: [expr {[clock seconds] - $start}] s"
+
+# Repair hold at both corners with a margin
+set start [clock seconds]
+set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
+puts "repair hold: [expr {[llength [$block getInsts]] - $cells_before}] cells added, [expr {[clock seconds] - $start}] s"
+
+# Legalize the repairs
 detailed_placement
 gre_connect_supplies
 check_placement -verbose
 
-source $flow_root/flow/report.tcl
-gre_report $report_dir/4_clock
+# Report the built tree
+estimate_parasitics -placement
+report_clock_skew -setup -scenes ss > $report_dir/4_cts.skew.rpt
+report_clock_skew -hold -scenes ff >> $report_dir/4_cts.skew.rpt
+report_clock_latency -scenes ss > $report_dir/4_cts.latency.rpt
+report_clock_latency -scenes ff >> $report_dir/4_cts.latency.rpt
+gre_report $report_dir/4_cts
 gre_save $::env(GRE_OUTPUT)

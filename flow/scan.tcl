@@ -239,10 +239,31 @@ proc gre_scan_stitch {} {
       $si connect $net
       set net [gre_output_net $inst QN]
     }
-    gre_drive_port "scan_out\[$index\]" $net
+    gre_drive_port "scan_out\[$index\]" [gre_gate_scan_output $index $net]
     puts [format "chain %d: %d flops on %s, %s to %s" $index [llength $chain]       [expr {$index < $core_chain_count ? "clk_core" : "clk_sched"}]       [[lindex $chain 0] getName] [[lindex $chain end] getName]]
     incr index
   }
+}
+
+# Gate a chain's last output with scan_en
+# scan_out must stay low in functional mode, so the last flop reaches the port through an AND with scan_en, placed on that flop.
+proc gre_gate_scan_output {index net} {
+  global primary_vt
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_$primary_vt]
+  set gate [odb::dbInst_create $block $master "scan_out_gate_$index"]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+    }
+  }
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  set output [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm Y] connect $output
+  return $output
 }
 
 # Move an output port from its tie cell to a chain's last flop

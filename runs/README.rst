@@ -48,3 +48,23 @@ macros. A dash means that the stage does not give the figure.
      - -
      - 16,364
      - placement_first.rst
+   * - one valid pipeline a lane
+     - 1990765
+     - detailed placement
+     - -28.3
+     - -2,514
+     - -9.0
+     - -
+     - -
+     - 16,251
+     - placement_lanes.rst
+   * - clock tree and global route trial
+     - db68861 (flow scripts of the next commit)
+     - global route
+     - -52.5 (func)
+     - -12,325
+     - +1.8
+     - 0
+     - -
+     - -
+     - route_trial.rst

@@ -261,7 +261,7 @@ proc source_port {iterm} {
   return ""
 }
 
-# Find the loads of a net through repair buffers
+# Find the loads of a net through repair buffers and the scan_out gates
 proc scan_loads {net} {
   set loads {}
   set nets [list $net]
@@ -282,7 +282,8 @@ proc scan_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDF* $master] && $pin eq "SI"} {
         lappend loads [list flop $inst]
-      } elseif {[string match BUF* $master] || [string match HB* $master]} {
+      } elseif {[string match BUF* $master] || [string match HB* $master]
+                || ([string match scan_out_gate_* [$inst getName]] && $pin eq "A")} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {
           lappend nets $out
@@ -395,6 +396,20 @@ if {$enable_missing} {
   fail "$enable_missing scan flops have SE off scan_en"
 } else {
   pass "scan_en drives every SE"
+}
+
+# Check that scan_en gates every chain's output
+set gates_missing 0
+for {set chain 0} {$chain < $core_chain_count + $sched_chain_count} {incr chain} {
+  set gate [$block findInst "scan_out_gate_$chain"]
+  if {$gate eq "NULL" || [source_port [$gate findITerm B]] ne "scan_en"} {
+    incr gates_missing
+  }
+}
+if {$gates_missing} {
+  fail "$gates_missing scan outputs are not gated by scan_en"
+} else {
+  pass "scan_en gates every scan output"
 }
 
 # Check that only synchronizers stay out of scan

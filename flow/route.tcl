@@ -1,0 +1,42 @@
+# Chennai-GRE global route
+
+source [file dirname [info script]]/setup.tcl
+if {[info exists ::env(GRE_THREADS)]} {
+  set_thread_count $::env(GRE_THREADS)
+}
+set report_dir $::env(GRE_REPORTS)
+file mkdir $report_dir
+source $flow_root/flow/report.tcl
+
+set ::clock_tree_built 1
+gre_read_design $::env(GRE_INPUT)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Reserve routing resources by layer
+# M2 and M3 carry the pin access of dense rows and the M2 followpins, so they keep most in reserve. The upper layers stay close to full use.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5-M7 0.1
+
+# Route globally
+# The run carries on through overflow so that the congestion report and timing are written, and fails at the end.
+set congestion_report $report_dir/5_1_grt.congestion.rpt
+file delete -force $congestion_report
+set start [clock seconds]
+global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+puts "global route: [expr {[clock seconds] - $start}] s"
+
+# Report timing with global-route parasitics
+estimate_parasitics -global_routing
+report_clock_skew -setup -scenes ss > $report_dir/5_1_grt.skew.rpt
+report_clock_skew -hold -scenes ff >> $report_dir/5_1_grt.skew.rpt
+gre_report $report_dir/5_1_grt
+
+# Fail on overflow
+# A congested database is saved under another name, so that make never takes it for a finished stage.
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  gre_save [file rootname $::env(GRE_OUTPUT)]-failed.odb
+  error "global route: overflow remains, see $congestion_report"
+}
+gre_save $::env(GRE_OUTPUT)

@@ -17,24 +17,24 @@ planned 50,000 (see runs/first_synthesis.rst).
 
 ## Targets and measured results
 
-Figures from the bench and sign-off runs on commit d0e48dc and from the placement of runs/placement_first.rst
-(RTL of commit 4a8e456, flow of commit db68861). Placement figures use ideal clocks.
+Figures from the bench and sign-off runs on commit d0e48dc and from the placement of runs/placement_lanes.rst
+(commit 1990765). Placement figures use ideal clocks.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
-| clk_core at SS (0.63 V, 100 C) | 1.176 ns, setup slack >= 0 at sign-off | WNS -30.1 ps, TNS -3.86 ns after placement | open: no clock tree or routing yet |
-| clk_sched at SS | 1.876 ns | WNS +388 ps after placement | open: no clock tree or routing yet |
-| placed timing, clk_core | within 5% of the period (>= -59 ps) | -30.1 ps | met |
+| clk_core at SS (0.63 V, 100 C) | 1.176 ns, setup slack >= 0 at sign-off | WNS -28.3 ps, TNS -2.51 ns after placement | open: no clock tree or routing yet |
+| clk_sched at SS | 1.876 ns | WNS +446 ps after placement | open: no clock tree or routing yet |
+| placed timing, clk_core | within 5% of the period (>= -59 ps) | -28.3 ps | met |
 | group cycles, 128-group list | <= 400 | 341 | met (bench) |
 | group latency, idle block | <= 420 | 405 | met (bench) |
 | every group, first channel read to result | <= 420 | assertion holds in all 12 bench runs | met (bench) |
-| cells | about 50,000 | 117,783 synthesized, 127,172 placed | far over the estimate; LANES stays 4 |
-| SLVT share | <= 32% of cells | 10.8% placed | met at placement |
-| outline | 2:1 rectangle, 53% starting utilization | 265.25 x 132.57 um, 52.96% | met |
+| cells | about 50,000 | 120,698 synthesized, 124,851 placed | far over the estimate; LANES stays 4 |
+| SLVT share | <= 32% of cells | 10.6% placed | met at placement |
+| outline | 2:1 rectangle, 53% starting utilization | 265.25 x 132.57 um, 52.90% | met |
 | pins | streams north in fabric order, clocks, resets, scan, test south | 335 north in order, 22 south | met (floorplan check) |
-| scan | full scan, 8 chains | 11,266 scan flops, 7 x 1,575 + 1 x 241 | met at placement |
+| scan | full scan, 8 chains | 11,290 scan flops, 7 chains of 1,578 or 1,579 and 1 of 241, outputs gated by scan_en | met at placement |
 | clock gating | gates on lanes, capacity, readback | 6 ICGx1 with reset in the enable | met |
-| spares | >= 2% of cell area, every type within 25 um | 2.65% of cell area, 49 clusters on a 30 um grid | coverage not measured yet |
+| spares | >= 2% of cell area, every type within 25 um | 2.77% of cell area (434 um2), 49 clusters on a 29.7 x 26.7 um grid | coverage not measured yet |
 | routing layers | signal on M1 to M7 | M2 to M7 in the flow settings | not routed yet |
 | static IR drop | <= 3% per rail | not run | open |
 | mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 17 of 20 | met |
