@@ -49,7 +49,7 @@ macros. A dash means that the stage does not give the figure.
      - 16,364
      - placement_first.rst
    * - one valid pipeline a lane
-     - 1990765
+     - a347c97
      - detailed placement
      - -28.3
      - -2,514

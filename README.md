@@ -18,7 +18,7 @@ planned 50,000 (see runs/first_synthesis.rst).
 ## Targets and measured results
 
 Figures from the bench and sign-off runs on commit d0e48dc and from the placement of runs/placement_lanes.rst
-(commit 1990765). Placement figures use ideal clocks.
+(commit a347c97). Placement figures use ideal clocks.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
