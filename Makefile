@@ -13,7 +13,7 @@ SETUP := flow/setup.tcl flow/settings.tcl flow/libraries.tcl
 SDC := constraints/chennai_gre.sdc
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan place cts groute checks check-floorplan check-b0-hooks ci-flow early picture clean-flow FORCE
+.PHONY: all synth floorplan place cts groute checks check-floorplan check-b0-hooks check-spares ci-flow early picture clean-flow FORCE
 
 all: place
 

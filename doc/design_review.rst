@@ -77,7 +77,7 @@ plusargs.
      - A 35 um spare grid leaves points beside the macros more than 25 um from a spare.
      - moderate
      - Grid pitch of at most 30 um, clear of macros and pin channels, coverage measured on the placed database.
-     - spare pitch of 30 um in the flow settings; the coverage script on the placed database is not written yet
+     - spare coverage check (make check-spares); it still fails at the south-west corner, 32.1 um for SDFHx1
    * - R12
      - The locked cell count is twice the planned size.
      - none

@@ -64,3 +64,19 @@ The worst path is now inside one lane::
 
 Most of it is the 16-bit squarer's carry chain in the squared-magnitude unit, which forms the square and its high part in
 one stage. Splitting that stage is the next RTL change if the clock tree and routing take the margin; it is not made yet.
+
+Spare coverage
+--------------
+
+make check-spares on this placement measures each spare type's distance to every core point on a 1 um grid (2 minutes
+17 s)::
+
+   ok   spare area 434.4 um2 is 2.67% of 16248.7 um2 of cells (at least 2%)
+   FAIL NAND2x1: 392 spares, farthest core point 28.7 um away at (2, 2)
+   ...
+   FAIL SDFHx1: 392 spares, farthest core point 32.1 um away at (2, 2)
+   SPARE CHECK FAIL: 8 faults
+
+The share passes (the placement log's 2.77% counts against the cell area before the spares). Coverage fails for every
+type, at the south-west corner of the core, which lies under channel bank 0: the grid node there was moved clear of the
+macro, as finding R11 foresaw. The grid needs clusters placed against the corner macros' edges; this is open.

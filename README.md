@@ -34,7 +34,7 @@ Figures from the bench and sign-off runs on commit d0e48dc and from the placemen
 | pins | streams north in fabric order, clocks, resets, scan, test south | 335 north in order, 22 south | met (floorplan check) |
 | scan | full scan, 8 chains | 11,290 scan flops, 7 chains of 1,578 or 1,579 and 1 of 241, outputs gated by scan_en | met at placement |
 | clock gating | gates on lanes, capacity, readback | 6 ICGx1 with reset in the enable | met |
-| spares | >= 2% of cell area, every type within 25 um | 2.77% of cell area (434 um2), 49 clusters on a 29.7 x 26.7 um grid | coverage not measured yet |
+| spares | >= 2% of cell area, every type within 25 um | 2.67% of cell area (434 um2), 49 clusters on a 29.7 x 26.7 um grid; farthest core point 32.1 um (SDFHx1, south-west corner) | open: coverage misses 25 um at the corner macros |
 | routing layers | signal on M1 to M7 | M2 to M7 in the flow settings | not routed yet |
 | static IR drop | <= 3% per rail | not run | open |
 | mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 17 of 20 | met |
@@ -72,4 +72,5 @@ read where it lies, in `$FLOW_HOME/platforms/asap7`.
 unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check
 (`make check-floorplan`).
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make checks`, `make picture`.
+Other targets: `make synth`, `make floorplan`, `make place`, `make checks`, `make check-spares`, `make picture`, and the
+trial stages `make cts` and `make groute`.
