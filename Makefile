@@ -113,6 +113,16 @@ check-floorplan:
 	  || { grep -E "^(ok|FAIL) |^     chain|FLOORPLAN" $(LOGS)/check_floorplan.log; exit 1; }
 	@grep -E "^(ok|FAIL) |^     chain|FLOORPLAN" $(LOGS)/check_floorplan.log
 
+# Spare share and coverage of every core point, on the placed database
+check-spares:
+	GRE_INPUT=$(CHECK_DB) $(OPENROAD) -log $(LOGS)/check_spares.log scripts/check_spares.tcl > /dev/null \
+	  || { grep -E "^(ok|FAIL) |SPARE" $(LOGS)/check_spares.log; exit 1; }
+	@grep -E "^(ok|FAIL) |SPARE" $(LOGS)/check_spares.log
+
+# B0 hooks kept through synthesis
+check-b0-hooks: $(BUILD)/1_synth.v
+	python3 scripts/check_b0_hooks.py $(BUILD)/1_synth.v
+
 ci-flow:
 	$(MAKE) $(BUILD)/ci/3_place.odb
 	$(MAKE) checks CHECK_DB=$(BUILD)/ci/3_place.odb
