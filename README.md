@@ -69,8 +69,9 @@ read where it lies, in `$FLOW_HOME/platforms/asap7`.
 
 `.ci/run` runs this, the unit and engine benches, the four-state reset simulation, the flow through a quick placement
 (`make ci-flow`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check
-(`make check-floorplan`).
+unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check
+(`make check-floorplan`), and the check that the B0 hooks survive synthesis (`make check-b0-hooks`). It takes about 20
+minutes on this machine.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make checks`, `make check-spares`, `make picture`, and the
 trial stages `make cts` and `make groute`.
