@@ -67,7 +67,7 @@ plusargs.
      - Gated flops miss their synchronous reset when the gate closes at the first edge.
      - moderate
      - The synchronized reset is ORed into every gate enable.
-     - gate-level simulation from random and all-ones starts; four-state reset simulation
+     - four-state reset simulation (Icarus); gate-level simulation from random and all-ones starts is not run yet
    * - R10
      - The R-store macros placed pins to back.
      - moderate
@@ -108,4 +108,4 @@ plusargs.
      - serious
      - The reset synchronizers have no asynchronous clear, so assertion and release follow a clock edge and every reset
        path is timed. The minimum reset length counts the extra cycles.
-     - timing of the reset paths in both modes; test=reset_sweep
+     - the synchronized resets are timed as ordinary paths (signoff --early, constrained, in CI); test=reset_sweep
