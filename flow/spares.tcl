@@ -61,9 +61,80 @@ proc gre_spare_move {x y keepouts core} {
   error "spares: no free point near ($x, $y)"
 }
 
+# Find the free place for a cluster nearest a core point
+# A cluster is a block of rows of the given size with its tie cell one row above. Every position on the site grid
+# within 30 um is tried, and the one whose farthest corner lies nearest the point wins, so that each spare type
+# covers the point and not only the first cell of the row.
+proc gre_spare_near {point_x point_y width height keepouts core} {
+  lassign $core cx0 cy0 cx1 cy1
+  set best {}
+  set best_cost 1e18
+  for {set y [expr {$cy0 + 0.27 * round(($point_y - 30.0 - $cy0) / 0.27)}]} {$y < $point_y + 30.0} {set y [expr {$y + 0.27}]} {
+    for {set x [expr {$cx0 + 0.54 * round(($point_x - 30.0 - $cx0) / 0.54)}]} {$x < $point_x + 30.0} {set x [expr {$x + 0.54}]} {
+      if {$x < $cx0 + 0.5 || $x + $width > $cx1 - 0.5 || $y < $cy0 || $y + $height + 0.27 > $cy1} {
+        continue
+      }
+      set cost [gre_spare_far $point_x $point_y [list $x $y] $width $height]
+      if {$cost >= $best_cost} {
+        continue
+      }
+      set free 1
+      foreach {px py} [list $x $y [expr {$x + $width}] $y $x [expr {$y + $height + 0.27}] [expr {$x + $width}] [expr {$y + $height + 0.27}]] {
+        if {![gre_spare_free $px $py $keepouts]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set best_cost $cost
+        set best [list $x $y]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "spares: no free place near ($point_x, $point_y)"
+  }
+  return $best
+}
+
+# Square of the distance from a point to the farthest cell of the nearest row of a cluster
+# Each row of a cluster holds one cell of every spare type, so this bounds the distance to each type from above.
+proc gre_spare_far {point_x point_y place width height} {
+  lassign $place x y
+  set row_y [expr {min(max($point_y, $y + 0.135), $y + $height - 0.135)}]
+  set far_x [expr {max(abs($x - $point_x), abs($x + $width - $point_x))}]
+  set far_y [expr {abs($row_y - $point_y)}]
+  return [expr {$far_x * $far_x + $far_y * $far_y}]
+}
+
+# Find the core point farthest from every cluster, on a 2 um grid
+proc gre_spare_worst {places width height core} {
+  lassign $core cx0 cy0 cx1 cy1
+  set worst -1
+  set worst_at {}
+  for {set y $cy0} {$y <= $cy1 + 1.9} {set y [expr {$y + 2.0}]} {
+    set py [expr {min($y, $cy1)}]
+    for {set x $cx0} {$x <= $cx1 + 1.9} {set x [expr {$x + 2.0}]} {
+      set px [expr {min($x, $cx1)}]
+      set nearest 1e18
+      foreach place $places {
+        set d [gre_spare_far $px $py $place $width $height]
+        if {$d < $nearest} {
+          set nearest $d
+        }
+      }
+      if {$nearest > $worst} {
+        set worst $nearest
+        set worst_at [list $px $py]
+      }
+    }
+  }
+  return [list [expr {sqrt($worst)}] {*}$worst_at]
+}
+
 # Insert spare clusters on a grid, with extra clusters around the pivot and capacity logic
 proc gre_insert_spares {} {
-  global spare_pitch spare_share spare_masters spare_vt
+  global spare_pitch spare_share spare_masters spare_vt spare_target
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
@@ -72,6 +143,9 @@ proc gre_insert_spares {} {
   set cy0 [expr {[$core yMin] / double($dbu)}]
   set cx1 [expr {[$core xMax] / double($dbu)}]
   set cy1 [expr {[$core yMax] / double($dbu)}]
+
+  set row_height 0.27
+  set site_width 0.054
 
   # Measure the cell area that the spares are sized against
   set cell_area 0.0
@@ -113,25 +187,51 @@ proc gre_insert_spares {} {
   }
   set tie_master [$db findMaster TIELOx1_ASAP7_75t_$spare_vt]
   set sets [expr {int(ceil($spare_share * $cell_area / ([llength $nodes] * $set_area)))}]
-  puts [format "spares: %d sets a cluster, %.1f um2 against %.1f um2 of cells" $sets \
-    [expr {$sets * $set_area * [llength $nodes]}] $cell_area]
+  set set_width 0.0
+  foreach master $masters {
+    set set_width [expr {$set_width + [$master getWidth] / double($dbu)}]
+  }
+  puts [format "spares: %d sets a cluster of %.2f x %.2f um, against %.1f um2 of cells" $sets \
+    $set_width [expr {$sets * $row_height}] $cell_area]
 
   # Place each cluster as a block of rows, inputs tied low
 # Spare flops sit on the ungated clk_core net, so that a B0 flop needs only its data rewired and the tree already reaches it.
 set clock_net [[$block findBTerm clk_core] getNet]
   set keepouts [gre_spare_keepouts]
-  set row_height 0.27
-  set site_width 0.054
   set cluster 0
   set untouchable {}
+  set places {}
   foreach node $nodes {
-    lassign [gre_spare_move {*}$node $keepouts [list $cx0 $cy0 $cx1 $cy1]] x y
+    lappend places [gre_spare_move {*}$node $keepouts [list $cx0 $cy0 $cx1 $cy1]]
+  }
+  # Cover the core points that the grid leaves farthest, beside macros placed flush with the core edge and between
+  # macros that abut, with one more cluster each until every point lies within the target. The target stays under the
+  # 25 um limit so that legalization may move a cluster.
+  set core_box [list $cx0 $cy0 $cx1 $cy1]
+  set cluster_height [expr {$sets * $row_height}]
+  for {set extra 0} {$extra < 24} {incr extra} {
+    lassign [gre_spare_worst $places $set_width $cluster_height $core_box] worst wx wy
+    if {$worst <= $spare_target} {
+      break
+    }
+    puts [format "spares: core point (%.0f, %.0f) is %.1f um from a cluster, one more added" $wx $wy $worst]
+    lappend places [gre_spare_near $wx $wy $set_width $cluster_height $keepouts $core_box]
+  }
+  lassign [gre_spare_worst $places $set_width $cluster_height $core_box] worst wx wy
+  if {$worst > $spare_target} {
+    error [format "spares: core point (%.0f, %.0f) stays %.1f um from any cluster" $wx $wy $worst]
+  }
+  set share [expr {[llength $places] * $sets * $set_area / $cell_area}]
+  puts [format "spares: %d clusters, %.2f%% of cell area, every core point within %.1f um of a whole cluster" \
+    [llength $places] [expr {100 * $share}] $worst]
+  foreach place $places {
+    lassign $place x y
     set x [expr {$cx0 + round(($x - $cx0) / $site_width) * $site_width}]
     set y [expr {$cy0 + round(($y - $cy0) / $row_height) * $row_height}]
     set tie [odb::dbInst_create $block $tie_master spare_${cluster}_tie]
     set low [odb::dbNet_create $block spare_${cluster}_low]
     [$tie findITerm L] connect $low
-    $tie setLocation [expr {round($x * $dbu)}] [expr {round(($y - $row_height) * $dbu)}]
+    $tie setLocation [expr {round($x * $dbu)}] [expr {round(($y + $sets * $row_height) * $dbu)}]
     $tie setPlacementStatus PLACED
     lappend untouchable $tie
     for {set copy 0} {$copy < $sets} {incr copy} {
