@@ -279,8 +279,11 @@ proc gre_drive_port {name net} {
         odb::dbInst_destroy $inst
       }
     }
+    # Rename a tie net that still feeds other pins, since the netlist writer would give it the port's name and short the two.
     if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
       odb::dbNet_destroy $old
+    } elseif {[$old getName] eq $name} {
+      $old rename "[string map {[ _ ] {}} $name]_tie"
     }
   }
   $bterm connect $net
