@@ -13,7 +13,7 @@ SETUP := flow/setup.tcl flow/settings.tcl flow/libraries.tcl
 SDC := constraints/chennai_gre.sdc
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan place cts groute checks check-floorplan check-b0-hooks check-spares ci-flow early picture clean-flow FORCE
+.PHONY: all synth floorplan place cts groute droute final gds signoff check-final check-vt-share scan-shift four-state checks check-floorplan check-b0-hooks check-spares ci-flow early picture clean-flow FORCE
 
 all: place
 
@@ -85,6 +85,84 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/groute
 	GRE_INPUT=$(BUILD)/4_cts.odb GRE_OUTPUT=$@ GRE_REPORTS=$(REPORTS) \
 	  $(OPENROAD) -log $(LOGS)/5_1_grt.log flow/route.tcl > /dev/null || { tail -20 $(LOGS)/5_1_grt.log; exit 1; }
 	@cat $(REPORTS)/5_1_grt.figures
+
+# Detailed route
+droute: $(BUILD)/5_2_route.odb
+
+$(STAMPS)/droute: FORCE $(BUILD)/5_1_grt.odb flow/droute.tcl $(SETUP) $(SDC)
+	$(content_stamp)
+
+$(BUILD)/5_2_route.odb: $(STAMPS)/droute
+	@mkdir -p $(LOGS)
+	GRE_INPUT=$(BUILD)/5_1_grt.odb GRE_OUTPUT=$@ GRE_REPORTS=$(REPORTS) \
+	  $(OPENROAD) -log $(LOGS)/5_2_route.log flow/droute.tcl > /dev/null || { tail -20 $(LOGS)/5_2_route.log; exit 1; }
+	@grep -E "^detailed route" $(LOGS)/5_2_route.log
+
+# Fill, final database, DEF, netlists, parasitics and report
+final: $(BUILD)/6_final.odb
+
+$(STAMPS)/final: FORCE $(BUILD)/5_2_route.odb flow/final.tcl flow/report.tcl $(SETUP) $(SDC)
+	$(content_stamp)
+
+$(BUILD)/6_final.odb: $(STAMPS)/final
+	@mkdir -p $(LOGS)
+	GRE_INPUT=$(BUILD)/5_2_route.odb GRE_OUTPUT=$@ GRE_REPORTS=$(REPORTS) \
+	  $(OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl > /dev/null || { tail -20 $(LOGS)/6_final.log; exit 1; }
+	@cat $(REPORTS)/6_final_func.figures
+
+# GDS, streamed by KLayout with the platform's layer map and cell layouts
+# The SRAMs have no layout in the kit and stay empty cells, as black boxes.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_GDS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+CELL_LEF := $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+MACRO_LEF := $(foreach macro,fakeram7_128x64 fakeregfile_64x64 fakeram_256x64 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/objects
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(BUILD)/objects/klayout_tech.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/objects/klayout.lyt --lef-files $(BUILD)/objects/klayout_tech.lef $(CELL_LEF) $(MACRO_LEF) \
+	  --reference-dir $(BUILD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.new -rd tech_file=$(BUILD)/objects/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
+	@! grep -E "^\[ERROR\]" $(LOGS)/6_gds.log
+	mv $@.new $@
+	@ls -l $@
+
+# Sign-off: every stage to GDS, the project's own checks, then the whole signoff run
+# Each own check runs whatever the others gave, and the target fails at the end if any of them or signoff failed.
+FINAL_DB := $(BUILD)/6_final.odb
+
+check-final: $(BUILD)/6_final.gds
+	@status=0; \
+	for check in check-floorplan check-spares check-vt-share scan-shift four-state; do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check CHECK_DB=$(FINAL_DB) || { echo "=== $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+check-vt-share:
+	GRE_INPUT=$(CHECK_DB) $(OPENROAD) -log $(LOGS)/check_vt_share.log scripts/check_vt_share.tcl > /dev/null \
+	  || { grep -E "^(ok|FAIL|     )|VT SHARE" $(LOGS)/check_vt_share.log; exit 1; }
+	@grep -E "^(ok|FAIL|     )|VT SHARE" $(LOGS)/check_vt_share.log
+
+scan-shift: $(BUILD)/6_final.odb
+	python3 scripts/scan_shift.py $(BUILD)/6_final.v
+
+four-state:
+	bash tests/four_state/run.sh
+
+signoff: $(BUILD)/6_final.gds
+	@mkdir -p $(LOGS)
+	@status=0; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	signoff run signoff/$(DESIGN).toml 2>&1 | tee $(LOGS)/signoff.log; \
+	grep -Eq '^SIGNOFF PASS' $(LOGS)/signoff.log || status=1; \
+	echo "make signoff: own checks and signoff $$( [ $$status -eq 0 ] && echo passed || echo did not pass)"; \
+	exit $$status
 
 # Quick placement for CI, without timing-driven placement and setup repair
 $(STAMPS)/ci-place: FORCE $(PLACE_INPUTS)

@@ -29,9 +29,7 @@ puts "global route: [expr {[clock seconds] - $start}] s"
 
 # Report timing with global-route parasitics
 estimate_parasitics -global_routing
-report_clock_skew -setup -scenes ss > $report_dir/5_1_grt.skew.rpt
-report_clock_skew -hold -scenes ff >> $report_dir/5_1_grt.skew.rpt
-gre_report $report_dir/5_1_grt
+gre_report $report_dir/5_1_grt_before_repair
 
 # Fail on overflow
 # A congested database is saved under another name, so that make never takes it for a finished stage.
@@ -39,4 +37,31 @@ if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
   gre_save [file rootname $::env(GRE_OUTPUT)]-failed.odb
   error "global route: overflow remains, see $congestion_report"
 }
+
+# Repair slew, setup and hold with global-route parasitics
+set start [clock seconds]
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+set cells_before [llength [[ord::get_db_block] getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+puts "repair at global route: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] hold cells added, [expr {[clock seconds] - $start}] s"
+
+# Legalize the repairs and route their nets again
+set repair_congestion $report_dir/5_1_grt_repair.congestion.rpt
+file delete -force $repair_congestion
+global_route -start_incremental
+detailed_placement
+gre_connect_supplies
+global_route -end_incremental -congestion_report_file $repair_congestion
+check_placement -verbose
+if {[file exists $repair_congestion] && [file size $repair_congestion] > 0} {
+  gre_save [file rootname $::env(GRE_OUTPUT)]-failed.odb
+  error "global route: overflow after repair, see $repair_congestion"
+}
+
+# Report timing after repair
+estimate_parasitics -global_routing
+report_clock_skew -setup -scenes ss > $report_dir/5_1_grt.skew.rpt
+report_clock_skew -hold -scenes ff >> $report_dir/5_1_grt.skew.rpt
+gre_report $report_dir/5_1_grt
 gre_save $::env(GRE_OUTPUT)
