@@ -135,7 +135,7 @@ the south edge.
      - out
      - 8
      - both
-     - scan chain outputs; low until scan insertion
+     - scan chain outputs, gated by scan_en, so low in functional mode
 
 All streams follow AXI4-Stream: a beat transfers on a rising edge where tvalid and tready are both high, a source holds
 tdata and tlast stable while tvalid is high and tready low, and tvalid never waits for tready. Every stream input goes

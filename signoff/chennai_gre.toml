@@ -1,5 +1,5 @@
 # Chennai-GRE sign-off configuration
-include = "signoff/chennai_gre.limits.toml"
+include = ["signoff/chennai_gre.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 

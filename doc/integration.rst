@@ -1,0 +1,376 @@
+Chennai-GRE integration notes
+=============================
+
+Chennai-GRE is a hard block of the uplink scheduler of one carrier. It ranks candidate groups of co-scheduled users by
+their sum rate and returns each group's rate and layer order, with readback of the R factor. You place it as one flat
+ASAP7 macro with 12 SRAM macros inside, and connect it to the uplink fabric router on its north edge and to clocks,
+resets and test on its south edge. What the block does at its ports is specified in the Chennai-GRE interface.
+
+Outline and layers
+------------------
+
+All coordinates in these notes are in um from the lower-left corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 271.728 x 137.970 um
+   * - core
+     - 267.408 x 133.650 um, from (2.160, 2.160) to (269.568, 135.810)
+   * - starting utilization
+     - 52.90%
+   * - signal routing
+     - M2 to M7
+   * - supply grid
+     - M1 rails with M2 followpins, M5 and M6 mesh, M7 straps
+
+The block uses every layer up to M7, so your own wires can cross it only on M8 and M9. The core is sized from the
+synthesized cell area by the rule in the Chennai-GRE plan, section Floorplan.
+
+Signal pins
+-----------
+
+Every signal pin is a 0.024 x 0.288 um rectangle on M5 at the die edge, centred on an M5 track (0.048 um pitch from
+0.012 um). North pins are centred at y = 137.826 um and south pins at y = 0.144 um.
+
+The north edge holds the 335 stream pins in the order of the abutting uplink fabric router. From west to east they are
+the input stream, the result stream, the readback request and the readback stream, each bus in bit order from bit 0 and
+followed by its control pins in the order below. This order was fixed at RTL freeze and is kept through the B0 respin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins, west to east
+     - Count
+     - West pin x
+     - East pin x
+   * - input stream
+     - s_axis_tdata[0] to [127], s_axis_tvalid, s_axis_tready, s_axis_tlast
+     - 131
+     - 4.140
+     - 106.668
+   * - result stream
+     - m_axis_res_tdata[0] to [63], m_axis_res_tvalid, m_axis_res_tready, m_axis_res_tlast
+     - 67
+     - 107.484
+     - 159.516
+   * - readback request
+     - rb_req_valid, rb_req_ready, rb_req_slot[0] to [3]
+     - 6
+     - 160.332
+     - 164.268
+   * - readback stream
+     - m_axis_rb_tdata[0] to [127], m_axis_rb_tvalid, m_axis_rb_tready, m_axis_rb_tlast
+     - 131
+     - 165.036
+     - 267.564
+
+The pins are spread evenly over the core width, 0.789 um apart on average, and each is snapped to its nearest track.
+
+The south edge holds the 22 clock, reset, scan and test pins. The clocks and resets sit at the middle of the edge, and
+each clk_core scan chain's pins sit under its own slice of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - x
+     - Pin
+     - x
+   * - scan_in[0]
+     - 19.740
+     - clk_sched
+     - 136.860
+   * - scan_out[0]
+     - 22.764
+     - scan_out[3]
+     - 137.868
+   * - scan_in[1]
+     - 57.948
+     - rst_sched_n
+     - 138.876
+   * - scan_out[1]
+     - 60.972
+     - scan_in[7]
+     - 140.844
+   * - scan_in[2]
+     - 96.156
+     - scan_out[7]
+     - 142.860
+   * - scan_out[2]
+     - 99.180
+     - scan_in[4]
+     - 172.572
+   * - scan_en
+     - 128.844
+     - scan_out[4]
+     - 175.548
+   * - test_mode
+     - 130.860
+     - scan_in[5]
+     - 210.780
+   * - rst_core_n
+     - 132.876
+     - scan_out[5]
+     - 213.756
+   * - scan_in[3]
+     - 134.364
+     - scan_in[6]
+     - 248.988
+   * - clk_core
+     - 135.372
+     - scan_out[6]
+     - 251.964
+
+Power pins
+----------
+
+The supply pins are the M7 straps of VDD and VSS. Each strap runs the full height of the die, from y = 0 to 137.970 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Width
+     - Pitch
+     - Straps
+     - Centre lines
+   * - VSS
+     - M7
+     - 0.544 um
+     - 10.8 um
+     - 25
+     - x = 4.160 + 10.8 k um, k = 0 to 24
+   * - VDD
+     - M7
+     - 0.544 um
+     - 10.8 um
+     - 25
+     - x = 5.344 + 10.8 k um, k = 0 to 24
+
+Every VDD strap lies 0.64 um east of a VSS strap, edge to edge. You connect both nets from your own M8 straps where they
+cross these straps.
+
+Feed points for static IR drop
+------------------------------
+
+The IR analysis of the block assumes that your chip has flip-chip bumps on a 120 um grid, with supply and ground bumps
+alternating, and an M9 strap pair of VDD and VSS under every bump column. Your M8 is assumed to cross those M9 pairs with
+strap pairs at a third of the bump pitch, so the M8 pitch is 40 um. Three pairs then cross the block, and no point of an
+M7 strap is more than 31 um from a feed point. Each M8 strap is taken as 1.6 um wide, with 1.6 um between the VDD strap
+and the VSS strap above it. One pair is centred on the block's mid height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8 pair
+     - Centre y
+     - VDD strap y
+     - VSS strap y
+   * - 1
+     - 28.985
+     - 27.385
+     - 30.585
+   * - 2
+     - 68.985
+     - 67.385
+     - 70.585
+   * - 3
+     - 108.985
+     - 107.385
+     - 110.585
+
+The block is fed at every crossing of an M7 strap with the M8 strap of its own net, on the M7 strap's centre line. That
+gives 75 feed points for VDD and 75 for VSS, which the sign-off configuration reads as the power sources of each net.
+The figure holds only for this pitch and these heights. If your M8 pairs cross the block elsewhere, generate the feed
+points again from the floorplan database with your pitch and the height of one pair's centre, and run the IR check
+again:
+
+.. code-block:: sh
+
+   GRE_INPUT=build/chennai_gre/2_floorplan.odb GRE_OUTPUT=signoff/power_sources.toml \
+     GRE_M8_PITCH=40.0 GRE_M8_CENTRE=68.985 openroad -exit -no_init -threads 2 scripts/power_sources.tcl
+
+The specification's limit of 3% static drop per rail applies to the block alone, from these feed points to every cell
+and macro pin. The drop in your own grid from the bumps to the M8 straps adds to it, so your budget for the chip must
+leave room for both.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup and hold uncertainty
+     - Interfaces
+   * - clk_core
+     - 1.176 ns (850 MHz)
+     - 35 and 8 ps
+     - input stream, scan chains 0 to 6
+   * - clk_sched
+     - 1.876 ns (533 MHz)
+     - 56 and 8 ps
+     - result stream, readback request, readback stream, scan chain 7
+
+The two clocks are asynchronous, and every path between them inside the block goes through a synchronizer or a FIFO
+with Gray pointers.
+
+The resets rst_core_n and rst_sched_n are active low and may be asserted with no phase relation to either clock. Each
+passes a two-flop reset synchronizer in its own domain, with no asynchronous clear, and is also synchronized into the
+other domain, so either pin resets the whole block. Both clocks must therefore run while a reset pin is low. A reset pin
+must stay low for at least 8 periods of the slower clock, which is 15 ns at the functional clocks. After the later
+reset pin rises, s_axis_tready rises within 12 clk_core cycles and rb_req_ready within 10 clk_sched cycles, and no port
+accepts a transfer while the logic behind it is in reset. The Chennai-GRE interface, section Resets, states what a reset
+clears and what happens to transfers in the cycles around it.
+
+Port timing
+-----------
+
+Each stream input goes straight into a flop and each stream output comes straight from a flop, apart from the few
+ready paths that the Chennai-GRE interface lists in section Ports. The budgets below are the input and output delays
+that the block is signed off with, counted from the mean clock arrival at the block's registers. Every input is taken
+as driven by a BUFx4_ASAP7_75t_R, and every output as loaded with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay in func
+     - In shift
+   * - s_axis_*
+     - clk_core
+     - 470 ps
+     - 2.0 ns
+   * - m_axis_res_*, rb_req_*, m_axis_rb_*
+     - clk_sched
+     - 845 ps
+     - 2.0 ns
+   * - scan_in[0] to [6], scan_out[0] to [6], scan_en
+     - clk_core
+     - 470 ps
+     - 2.0 ns
+   * - scan_in[7], scan_out[7]
+     - clk_sched
+     - 470 ps
+     - 2.0 ns
+
+Your side of each interface must meet the rest of the cycle. test_mode must be static in every mode.
+
+Scan and test modes
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - clk_core
+     - clk_sched
+   * - func
+     - 0
+     - 0
+     - 1.176 ns
+     - 1.876 ns
+   * - shift
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+
+Only these two modes are signed off. Every flop except the reset synchronizers is a scan flop, stitched into eight
+chains: chains 0 to 6 on clk_core (scan_in[k] to scan_out[k]) and chain 7 on clk_sched, balanced within each domain.
+The scan flop has only an inverting output, so each chain inverts the data at every flop, and your pattern generator
+must use the netlist as it stands. Each scan_out passes an AND with scan_en, so it stays low in func. scan_en also
+opens every clock gate, and test_mode bypasses the reset synchronizers, so that in test each domain's reset follows its
+own pin directly.
+
+Timing views
+------------
+
+The block is signed off flat, in func and in shift, at SS (0.63 V, 100 C) with maximum RC and at FF (0.77 V, 0 C) with
+minimum RC, on parasitics extracted from the routed layout and with 5% on-chip variation on cells and nets. TT is the
+corner for power and clock slew. The SRAM macros have only a typical Liberty view, so they carry a 10% derate, and every
+figure that depends on them is an estimate.
+
+A timing view for your level is written in a session with one corner loaded, because with several corners loaded every
+view takes the slow corner's clock-to-output. It is written from constraints without a driving cell on the clock ports,
+because the timing model would otherwise add that cell's delay to every arc. A view leaves out the paths inside the
+block, so time the paths across the boundary flat, with the block's final netlist and its extracted parasitics.
+
+B0 respin
+---------
+
+Both revisions ship, A0 first and B0 once A0 is qualified. B0 is metal-only: its outline, pins, pin order, supply straps
+and feed points are those of A0, and its placement, front-end layers and M1 match A0's. Two things change at the ports:
+
+* A layer whose pivot norm's top four bits are below the noise variance's top four bits reports zero rate and leaves the
+  group sum.
+* Bit 17 of a result packet's beat 0 becomes a sticky flag of any saturated reciprocal square root since the last core
+  reset. In A0 it is always 0.
+
+Any net may reroute in B0, so each revision has its own timing views and parasitics, and you must use the views of the
+revision that you integrate. The Chennai-GRE plan, section B0 metal-only respin, describes the hooks in A0 that both
+changes use.
+
+What was run
+------------
+
+The figures are those of the block's final sign-off run, and the run records hold the details.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Covers
+     - Figure
+   * - signoff bench, coverage, mutants
+     - the testbench on the RTL, its coverage and the mutants it catches
+     - see runs/
+   * - signoff gatesim, equiv, rtl
+     - the testbench on the netlists, and the final netlist against the synthesized one and the RTL
+     - see runs/
+   * - signoff crossings
+     - clock-domain crossings and asynchronous inputs
+     - see runs/
+   * - signoff slack, corners, parasitics
+     - setup and hold in func and shift at SS and FF, on extracted parasitics
+     - see runs/
+   * - signoff clocks, electrical
+     - clock tree, port register arrival, slew, capacitance and fanout
+     - see runs/
+   * - signoff sdc, constrained, exceptions
+     - the constraints against the specification's budgets
+     - see runs/
+   * - signoff placement, macros, grid
+     - placement, macro placement and the supply grid
+     - see runs/
+   * - signoff routing, antenna
+     - routing rules, opens and shorts
+     - see runs/
+   * - signoff power
+     - power on the testbench workload at TT
+     - see runs/
+   * - signoff ir
+     - static drop per rail from the feed points above
+     - see runs/
+   * - signoff drc, lvs
+     - the GDS against the kit's decks
+     - see runs/
+   * - make check-floorplan
+     - outline, macros, pin sides and north order, scan chains
+     - see runs/
+   * - make check-spares
+     - spare share and coverage of the core
+     - see runs/
+   * - make check-b0-hooks
+     - the B0 hooks kept through synthesis
+     - see runs/
