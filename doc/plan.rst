@@ -302,16 +302,16 @@ macro area, over the core area.
      - 12
      - 4,235
 
-The plan started from about 7,000 um2 of cells, which gave a core of about 206 by 103 um. The first synthesis at full
-size gave 14,387 um2 of cells (118,566 cells, see the runs records), so the floorplan script computes the core from the
-measured area: (14,387 + 4,234) / 0.53 = 35,130 um2, a core of 265.25 by 132.57 um at 52.96% starting utilization. The
-outline is fixed at RTL freeze.
+The plan started from about 7,000 um2 of cells, which gave a core of about 206 by 103 um. Synthesis at full size gives
+more than twice that, so the floorplan script computes the core from the measured area. At RTL freeze the netlist holds
+14,671 um2 of cells and 4,234 um2 of macros, and (14,671 + 4,234) / 0.53 = 35,670 um2 gives a core of 267.408 by
+133.650 um (whole rows, and a width on both the site and the M5 track grid) at 52.90% starting utilization. With the
+2.16 um margin the die is 271.728 by 137.970 um, a ratio of 1.97. This outline is fixed from RTL freeze on.
 
 * North band, about 15 um deep: the pin registers, with the input unpack at the west, the result FIFO in the middle, and
   the readback FIFO and request handshake at the east, in the order of the pins above them.
-* South row: the eight lane macros flush with the south edge, lane k in the k-th quarter of the core width (66.3 um a
-  lane at the measured outline). The channel bank
-  sits at the west of its lane, mirrored so that its pins face east, and the working bank at the east, with pins facing
+* South row: the eight lane macros flush with the south edge, lane k in the k-th quarter of the core width (66.9 um a
+  lane at the frozen outline). The channel bank sits at the west of its lane, mirrored so that its pins face east, and the working bank at the east, with pins facing
   west. The lane's datapath lies between and above them.
 * Centre, between lanes 1 and 2: pivot select, reciprocal square root and group sequencer, so that no lane is more than
   about 75 um from the reduction. The table macro sits beside the capacity unit near the centre.
@@ -325,6 +325,34 @@ macro pins keep a soft blockage and room for about five hold buffers on each mac
 The 335 stream pins lie on the north edge, from west to east: input stream, result stream, readback request, readback
 stream, each bus in bit order. This order is fixed at RTL freeze and kept through the B0 respin. The 22 clock, reset,
 scan and test pins lie on the south edge.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4a8e456, the last change to rtl/, models/ and design.json. From then on, a change to the
+function goes through the ECO flow and does not touch these files. The frozen design has the following figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen value
+   * - lanes
+     - LANES = 4
+   * - synthesized cells
+     - 120,698 (18,759 um2 with the macros), 11,298 flops
+   * - die
+     - 271.728 x 137.970 um
+   * - core
+     - 267.408 x 133.650 um at 52.90% starting utilization
+   * - north edge
+     - 335 stream pins in the abutting fabric router's order, as below
+
+The north edge order is the abutting uplink fabric router's order, from west to east: s_axis_tdata[0] to [127],
+s_axis_tvalid, s_axis_tready, s_axis_tlast, then m_axis_res_tdata[0] to [63], m_axis_res_tvalid, m_axis_res_tready,
+m_axis_res_tlast, then rb_req_valid, rb_req_ready, rb_req_slot[0] to [3], then m_axis_rb_tdata[0] to [127],
+m_axis_rb_tvalid, m_axis_rb_tready, m_axis_rb_tlast. The Chennai-GRE integration notes, section Signal pins, give every
+pin's place. The pin script places them in this order, and the floorplan check fails on any other.
 
 Power grid
 ----------
