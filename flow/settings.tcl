@@ -56,9 +56,9 @@ set sync_pattern {*sync_stage*}
 set spare_pitch 30.0
 # Spares are sized at 2.5% of placed cell area, so that they stay above 2% once the tree and hold buffers are in.
 set spare_share 0.025
-# Every core point is kept within this distance of the far end of a cluster row, under the 25 um limit, so that legalization
-# may move a cluster a little. The core corner under channel bank 0 can come no nearer than 24.6 um.
-set spare_target 24.7
+# Every core point is kept within this distance of the far end of a cluster row. The nearest cell of each type lies at
+# least 0.16 um nearer, so the 25 um limit holds. Points under abutting lane macros come no nearer than 24.8 um.
+set spare_target 24.9
 set spare_masters {NAND2x1 NOR2x1 INVx1 XOR2x1 AO22x1 AOI22x1 BUFx2 SDFHx1}
 set spare_vt L
 

@@ -70,7 +70,7 @@ proc gre_spare_near {point_x point_y width height keepouts core} {
   set best {}
   set best_cost 1e18
   for {set y [expr {$cy0 + 0.27 * round(($point_y - 30.0 - $cy0) / 0.27)}]} {$y < $point_y + 30.0} {set y [expr {$y + 0.27}]} {
-    for {set x [expr {$cx0 + 0.54 * round(($point_x - 30.0 - $cx0) / 0.54)}]} {$x < $point_x + 30.0} {set x [expr {$x + 0.54}]} {
+    for {set x [expr {$cx0 + 0.216 * round(($point_x - 30.0 - $cx0) / 0.216)}]} {$x < $point_x + 30.0} {set x [expr {$x + 0.216}]} {
       if {$x < $cx0 + 0.5 || $x + $width > $cx1 - 0.5 || $y < $cy0 || $y + $height + 0.27 > $cy1} {
         continue
       }
@@ -85,7 +85,7 @@ proc gre_spare_near {point_x point_y width height keepouts core} {
           break
         }
       }
-      if {$free} {
+      if {$free && [gre_spare_legal $x $y]} {
         set best_cost $cost
         set best [list $x $y]
       }
@@ -94,6 +94,7 @@ proc gre_spare_near {point_x point_y width height keepouts core} {
   if {$best eq ""} {
     error "spares: no free place near ($point_x, $point_y)"
   }
+  gre_spare_take {*}$best
   return $best
 }
 
@@ -107,14 +108,14 @@ proc gre_spare_far {point_x point_y place width height} {
   return [expr {$far_x * $far_x + $far_y * $far_y}]
 }
 
-# Find the core point farthest from every cluster, on a 2 um grid
+# Find the core point farthest from every cluster, on a 1 um grid
 proc gre_spare_worst {places width height core} {
   lassign $core cx0 cy0 cx1 cy1
   set worst -1
   set worst_at {}
-  for {set y $cy0} {$y <= $cy1 + 1.9} {set y [expr {$y + 2.0}]} {
+  for {set y $cy0} {$y <= $cy1 + 0.9} {set y [expr {$y + 1.0}]} {
     set py [expr {min($y, $cy1)}]
-    for {set x $cx0} {$x <= $cx1 + 1.9} {set x [expr {$x + 2.0}]} {
+    for {set x $cx0} {$x <= $cx1 + 0.9} {set x [expr {$x + 1.0}]} {
       set px [expr {min($x, $cx1)}]
       set nearest 1e18
       foreach place $places {
@@ -130,6 +131,115 @@ proc gre_spare_worst {places width height core} {
     }
   }
   return [list [expr {sqrt($worst)}] {*}$worst_at]
+}
+
+# Index the rows and the fixed cells by row
+# Clusters are fixed where they are put, because legalization moved unfixed ones by up to 1.5 um and broke the coverage.
+# Each must therefore lie on rows and clear of taps and other clusters.
+proc gre_spare_rows {} {
+  set block [ord::get_db_block]
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  set fixed [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  global gre_spare_rows gre_spare_fixed gre_spare_taken
+  set gre_spare_rows $rows
+  set gre_spare_fixed $fixed
+  set gre_spare_taken [dict create]
+}
+
+# Tell whether a cluster at x, y (um, lower left) lies on rows and clear of fixed cells and other clusters
+# The cluster's rows and its tie row above are checked, each the width of a whole set.
+proc gre_spare_legal {x y} {
+  global gre_spare_rows gre_spare_fixed gre_spare_taken gre_spare_size
+  lassign $gre_spare_size dbu width count row_height
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  set width [expr {round($width * $dbu)}]
+  set row_height [expr {round($row_height * $dbu)}]
+  for {set index 0} {$index < $count} {incr index} {
+    set row_y [expr {$y + $index * $row_height}]
+    if {![dict exists $gre_spare_rows $row_y]} {
+      return 0
+    }
+    set inside 0
+    foreach span [dict get $gre_spare_rows $row_y] {
+      lassign $span x0 x1
+      if {$x >= $x0 && $x + $width <= $x1} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      return 0
+    }
+    foreach table [list $gre_spare_fixed $gre_spare_taken] {
+      if {[dict exists $table $row_y]} {
+        foreach span [dict get $table $row_y] {
+          lassign $span x0 x1
+          if {$x < $x1 && $x + $width > $x0} {
+            return 0
+          }
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# Reserve the rows of a cluster
+proc gre_spare_take {x y} {
+  global gre_spare_taken gre_spare_size
+  lassign $gre_spare_size dbu width count row_height
+  for {set index 0} {$index < $count} {incr index} {
+    set row_y [expr {round($y * $dbu) + $index * round($row_height * $dbu)}]
+    dict lappend gre_spare_taken $row_y [list [expr {round($x * $dbu)}] [expr {round(($x + $width) * $dbu)}]]
+  }
+}
+
+# Snap a cluster to the site grid and move it by the shortest shift in whole sites and rows that makes it legal
+proc gre_spare_legalize {x y core} {
+  global gre_spare_shifts
+  if {![info exists gre_spare_shifts]} {
+    set shifts {}
+    for {set rows -44} {$rows <= 44} {incr rows} {
+      for {set sites -222} {$sites <= 222} {incr sites} {
+        set distance [expr {hypot($sites * 0.054, $rows * 0.27)}]
+        if {$distance <= 12.0} {
+          lappend shifts [list $distance $sites $rows]
+        }
+      }
+    }
+    set gre_spare_shifts [lsort -real -index 0 $shifts]
+  }
+  lassign $core cx0 cy0
+  set x [expr {$cx0 + round(($x - $cx0) / 0.054) * 0.054}]
+  set y [expr {$cy0 + round(($y - $cy0) / 0.27) * 0.27}]
+  foreach shift $gre_spare_shifts {
+    lassign $shift distance sites rows
+    set nx [expr {$x + $sites * 0.054}]
+    set ny [expr {$y + $rows * 0.27}]
+    if {[gre_spare_legal $nx $ny]} {
+      gre_spare_take $nx $ny
+      return [list $nx $ny]
+    }
+  }
+  error [format "spares: no legal place for a cluster within 12 um of (%.1f, %.1f)" $x $y]
+}
+
+# Fix a spare cell at a place, in the orientation of its row
+proc gre_spare_put {inst x y rows} {
+  set orient [lindex [dict get $rows $y] 0 2]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
 }
 
 # Insert spare clusters on a grid, with extra clusters around the pivot and capacity logic
@@ -200,13 +310,16 @@ set clock_net [[$block findBTerm clk_core] getNet]
   set keepouts [gre_spare_keepouts]
   set cluster 0
   set untouchable {}
+  global gre_spare_size gre_spare_rows
+  set gre_spare_size [list $dbu $set_width [expr {$sets + 1}] $row_height]
+  gre_spare_rows
   set places {}
   foreach node $nodes {
-    lappend places [gre_spare_move {*}$node $keepouts [list $cx0 $cy0 $cx1 $cy1]]
+    lappend places [gre_spare_legalize {*}[gre_spare_move {*}$node $keepouts [list $cx0 $cy0 $cx1 $cy1]] [list $cx0 $cy0]]
   }
   # Cover the core points that the grid leaves farthest, beside macros placed flush with the core edge and between
   # macros that abut, with one more cluster each until every point lies within the target. The target stays under the
-  # 25 um limit so that legalization may move a cluster.
+  # 25 um limit, since a cluster may move by a few sites to clear a tap.
   set core_box [list $cx0 $cy0 $cx1 $cy1]
   set cluster_height [expr {$sets * $row_height}]
   for {set extra 0} {$extra < 24} {incr extra} {
@@ -224,15 +337,16 @@ set clock_net [[$block findBTerm clk_core] getNet]
   set share [expr {[llength $places] * $sets * $set_area / $cell_area}]
   puts [format "spares: %d clusters, %.2f%% of cell area, every core point within %.1f um of a whole cluster" \
     [llength $places] [expr {100 * $share}] $worst]
+  set rows $gre_spare_rows
+  set row_dbu [expr {round($row_height * $dbu)}]
   foreach place $places {
     lassign $place x y
-    set x [expr {$cx0 + round(($x - $cx0) / $site_width) * $site_width}]
-    set y [expr {$cy0 + round(($y - $cy0) / $row_height) * $row_height}]
+    set x_dbu [expr {round($x * $dbu)}]
+    set y_dbu [expr {round($y * $dbu)}]
     set tie [odb::dbInst_create $block $tie_master spare_${cluster}_tie]
     set low [odb::dbNet_create $block spare_${cluster}_low]
     [$tie findITerm L] connect $low
-    $tie setLocation [expr {round($x * $dbu)}] [expr {round(($y + $sets * $row_height) * $dbu)}]
-    $tie setPlacementStatus PLACED
+    gre_spare_put $tie $x_dbu [expr {$y_dbu + $sets * $row_dbu}] $rows
     lappend untouchable $tie
     for {set copy 0} {$copy < $sets} {incr copy} {
       set cursor $x
@@ -246,8 +360,7 @@ set clock_net [[$block findBTerm clk_core] getNet]
             $iterm connect $low
           }
         }
-        $inst setLocation [expr {round($cursor * $dbu)}] [expr {round(($y + $copy * $row_height) * $dbu)}]
-        $inst setPlacementStatus PLACED
+        gre_spare_put $inst [expr {round($cursor * $dbu)}] [expr {$y_dbu + $copy * $row_dbu}] $rows
         if {![$master isSequential]} {
           lappend untouchable $inst
         }
