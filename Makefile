@@ -13,7 +13,7 @@ SETUP := flow/setup.tcl flow/settings.tcl flow/libraries.tcl
 SDC := constraints/chennai_gre.sdc
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan place cts groute droute final gds signoff check-final check-vt-share scan-shift four-state checks check-floorplan check-b0-hooks check-spares ci-flow early picture clean-flow FORCE
+.PHONY: all synth floorplan place cts groute droute final gds signoff check-final check-vt-share scan-shift four-state checks check-floorplan check-b0-hooks check-spares ci-flow early picture picture-final clean-flow FORCE
 
 all: place
 
@@ -217,6 +217,11 @@ picture: $(BUILD)/3_place.png
 $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/layout_picture.py
 	GRE_INPUT=$(BUILD)/3_place.odb GRE_DEF=$(BUILD)/3_place.def $(OPENROAD) -log $(LOGS)/picture_def.log flow/write_def.tcl > /dev/null
 	klayout -b -r flow/layout_picture.py -rd def_file=$(BUILD)/3_place.def -rd png=$@ > $(LOGS)/picture.log 2>&1 || { tail $(LOGS)/picture.log; exit 1; }
+
+picture-final: $(BUILD)/6_final.png
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/layout_picture.py
+	klayout -b -r flow/layout_picture.py -rd def_file=$(BUILD)/6_final.def -rd png=$@ > $(LOGS)/picture_final.log 2>&1 || { tail $(LOGS)/picture_final.log; exit 1; }
 
 clean-flow:
 	rm -rf $(BUILD)

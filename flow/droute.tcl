@@ -14,10 +14,9 @@ if {![grt::have_routes]} {
   error "detailed route: $::env(GRE_INPUT) holds no global routes"
 }
 
-# Route in detail on M2 to M7
+# Route in detail on the layers set above
 set start [clock seconds]
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $report_dir/5_2_route.drc.rpt -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $report_dir/5_2_route.drc.rpt -drc_report_iter_step 10 -verbose 1
 puts "detailed route: [expr {[clock seconds] - $start}] s"
 
 # Check antennas
