@@ -126,10 +126,10 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	  --output $(BUILD)/objects/klayout.lyt --lef-files $(BUILD)/objects/klayout_tech.lef $(CELL_LEF) $(MACRO_LEF) \
 	  --reference-dir $(BUILD)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/6_final.def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.new -rd tech_file=$(BUILD)/objects/klayout.lyt \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(BUILD)/6_final.new.gds -rd tech_file=$(BUILD)/objects/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
 	@! grep -E "^\[ERROR\]" $(LOGS)/6_gds.log
-	mv $@.new $@
+	mv $(BUILD)/6_final.new.gds $@
 	@ls -l $@
 
 # Sign-off: every stage to GDS, the project's own checks, then the whole signoff run
