@@ -150,7 +150,7 @@ check-vt-share:
 	@grep -E "^(ok|FAIL|     )|VT SHARE" $(LOGS)/check_vt_share.log
 
 scan-shift: $(BUILD)/6_final.odb
-	python3 scripts/scan_shift.py $(BUILD)/6_final.v
+	python3 scripts/scan_shift.py --build $(BUILD)/scan_shift $(BUILD)/6_final.v
 
 four-state:
 	bash tests/four_state/run.sh
@@ -201,10 +201,17 @@ check-spares:
 check-b0-hooks: $(BUILD)/1_synth.v
 	python3 scripts/check_b0_hooks.py $(BUILD)/1_synth.v
 
+$(BUILD)/ci/3_place.v: $(BUILD)/ci/3_place.odb flow/write_netlist.tcl
+	GRE_INPUT=$< GRE_NETLIST=$@ $(OPENROAD) -log $(LOGS)/ci_netlist.log flow/write_netlist.tcl > /dev/null
+
 ci-flow:
 	$(MAKE) $(BUILD)/ci/3_place.odb
 	$(MAKE) checks CHECK_DB=$(BUILD)/ci/3_place.odb
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/ci/3_place.odb
+	$(MAKE) check-spares CHECK_DB=$(BUILD)/ci/3_place.odb
+	$(MAKE) check-vt-share CHECK_DB=$(BUILD)/ci/3_place.odb
+	$(MAKE) $(BUILD)/ci/3_place.v
+	python3 scripts/scan_shift.py --build $(BUILD)/ci/scan_shift $(BUILD)/ci/3_place.v
 	$(MAKE) early CHECK_DB=$(BUILD)/ci/3_place.odb
 
 # Constraints and taps by the sign-off command
