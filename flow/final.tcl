@@ -35,6 +35,47 @@ write_spef $spef
 read_spef -corner ss $spef
 read_spef -corner ff $spef
 
+# Count cells, area and flavours again without the fillers, which the stage report would count as cells
+proc gre_report_without_fill {figures_file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set slvt 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![string match TAPCELL* [$master getName]] && ![string match FILLER* [$master getName]]} {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+      if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+      }
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+  set replaced [dict create cells $cells cell_area_um2 [format %.1f $cell_area] \
+    utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
+    slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]]]
+  set lines {}
+  set in [open $figures_file]
+  foreach line [split [string trim [read $in]] "\n"] {
+    set key [lindex $line 0]
+    if {[dict exists $replaced $key]} {
+      set line "$key [dict get $replaced $key]"
+    }
+    lappend lines $line
+  }
+  close $in
+  set out [open $figures_file w]
+  puts $out [join $lines "\n"]
+  close $out
+}
+
 # Report each mode
 foreach mode {func shift} {
   gre_read_sdc $mode
@@ -43,5 +84,6 @@ foreach mode {func shift} {
   report_clock_latency -scenes ss > $report_dir/6_final_$mode.latency.rpt
   report_clock_latency -scenes ff >> $report_dir/6_final_$mode.latency.rpt
   gre_report $report_dir/6_final_$mode
+  gre_report_without_fill $report_dir/6_final_$mode.figures
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_final.electrical.rpt
