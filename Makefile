@@ -227,8 +227,8 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/layout_picture.py
 
 picture-final: $(BUILD)/6_final.png
 
-$(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/layout_picture.py
-	klayout -b -r flow/layout_picture.py -rd def_file=$(BUILD)/6_final.def -rd png=$@ > $(LOGS)/picture_final.log 2>&1 || { tail $(LOGS)/picture_final.log; exit 1; }
+$(BUILD)/6_final.png: $(BUILD)/6_final.gds flow/layout_picture_routed.py
+	klayout -b -r flow/layout_picture_routed.py -rd gds_file=$(BUILD)/6_final.gds -rd png=$@ > $(LOGS)/picture_final.log 2>&1 || { tail $(LOGS)/picture_final.log; exit 1; }
 
 clean-flow:
 	rm -rf $(BUILD)
