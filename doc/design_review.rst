@@ -67,7 +67,8 @@ plusargs.
      - Gated flops miss their synchronous reset when the gate closes at the first edge.
      - moderate
      - The synchronized reset is ORed into every gate enable.
-     - four-state reset simulation (Icarus); gate-level simulation from random and all-ones starts is not run yet
+     - four-state reset simulation (Icarus), and signoff gatesim, which runs the 12 bench runs on the synthesized and
+       the final netlist from three random starts and from all ones (all pass in the first full pass)
    * - R10
      - The R-store macros placed pins to back.
      - moderate
