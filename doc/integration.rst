@@ -324,7 +324,8 @@ changes use.
 What was run
 ------------
 
-The figures are those of the block's final sign-off run, and the run records hold the details.
+The figures come from the first full pass, the block's latest whole sign-off run, whose run record holds the
+details. The block is not signed off: static IR drop and clock slew stand open.
 
 .. list-table::
    :header-rows: 1
@@ -334,43 +335,52 @@ The figures are those of the block's final sign-off run, and the run records hol
      - Figure
    * - signoff bench, coverage, mutants
      - the testbench on the RTL, its coverage and the mutants it catches
-     - see runs/
+     - pass: 12 runs, 99.1% of lines, 98.4% of branches, 28 of 30 and 17 of 20 mutants
    * - signoff gatesim, equiv, rtl
      - the testbench on the netlists, and the final netlist against the synthesized one and the RTL
-     - see runs/
+     - pass on both netlists from three random starts and all ones; equiv and rtl pass
    * - signoff crossings
      - clock-domain crossings and asynchronous inputs
-     - see runs/
+     - pass: 7 entries, two-stage synchronizers, reset synchronizers and qualified FIFO words
    * - signoff slack, corners, parasitics
      - setup and hold in func and shift at SS and FF, on extracted parasitics
-     - see runs/
+     - func setup +13.3 ps at SS, hold +2.3 ps at FF; shift setup +475 ps
    * - signoff clocks, electrical
      - clock tree, port register arrival, slew, capacitance and fanout
-     - see runs/
+     - open: clock slew 84.1 ps at TT at 8 clock pins against 60 ps; insertion 276 ps at SS, port register skew 18 ps
    * - signoff sdc, constrained, exceptions
      - the constraints against the specification's budgets
-     - see runs/
+     - pass
    * - signoff placement, macros, grid
      - placement, macro placement and the supply grid
-     - see runs/
+     - pass: 131,438 cells, 59.7% utilization
    * - signoff routing, antenna
      - routing rules, opens and shorts
-     - see runs/
+     - pass: 0 router violations, opens or shorts; no antenna rules in the kit
    * - signoff power
      - power on the testbench workload at TT
-     - see runs/
+     - 92.4 mW at TT, 61.3 mW of it in the SRAMs
    * - signoff ir
      - static drop per rail from the feed points above
-     - see runs/
+     - open: 4.05% on VSS and 3.95% on VDD against 3%
    * - signoff drc, lvs
      - the GDS against the kit's decks
-     - see runs/
+     - pass: 0 judged DRC markers; LVS with the SRAMs as black boxes
    * - make check-floorplan
      - outline, macros, pin sides and north order, scan chains
-     - see runs/
+     - pass
    * - make check-spares
      - spare share and coverage of the core
-     - see runs/
+     - pass: farthest core point 24.5 um, 3.24% of cell area
    * - make check-b0-hooks
      - the B0 hooks kept through synthesis
-     - see runs/
+     - pass
+   * - make check-vt-share
+     - SLVT share of the routed cells
+     - pass: 11.1%
+   * - make scan-shift
+     - a shift through every chain of the final netlist, inversions included
+     - pass: 8 chains, 0 mismatches
+   * - tests/four_state
+     - no unknown control output after reset (Icarus)
+     - pass

@@ -68,3 +68,23 @@ macros. A dash means that the stage does not give the figure.
      - -
      - -
      - route_trial.rst
+   * - first full pass 1 (spares not fixed)
+     - a807180 to global route, 06a3867 scripts after
+     - whole sign-off
+     - +8.4 (func)
+     - 0
+     - +2.6
+     - 0
+     - 0 judged
+     - 16,962
+     - first_pass.rst
+   * - first full pass, of record
+     - 27b5506
+     - whole sign-off
+     - +13.3 (func)
+     - 0
+     - +2.3
+     - 0
+     - 0 judged
+     - 16,980
+     - first_pass.rst

@@ -7,39 +7,43 @@ SINR through a piecewise-linear capacity table, and returns the group rate and l
 factor, order and rates of the last 16 groups can be read back. It is one flat ASAP7 block at 850 MHz with 12 SRAM
 macros.
 
-![Placed design](doc/layout_placed.png)
+![Routed design](doc/layout_routed.png)
 
-The block is not signed off. This is the trial netlist: full-size RTL, testbench, constraints and the flow through
-detailed placement. The function checks pass (`signoff run --only lock,design,bench,coverage,mutants`), and placed
-timing at SS is inside 5% of the clk_core period. Clock tree, routing, GDS and the whole sign-off run have not been
-made yet, so every layout, power and deck check stands open in `signoff/pending`. The cell count is 2.4 times the
-planned 50,000 (see runs/first_synthesis.rst).
+The block is not signed off yet. The first full pass took the frozen RTL to a routed, filled GDS and ran the whole
+sign-off: every check passes except static IR drop (4.05% against 3%) and clock slew (84.1 ps at 8 clock pins against
+60 ps at TT), which stand open in `signoff/pending` with their figures, together with the run record that only a
+passing run may write. Setup and hold
+are met in func and shift at SS, TT and FF with extracted parasitics. The RTL is frozen (doc/plan.rst, section RTL
+freeze). The cell count is 2.4 times the planned 50,000 (see runs/first_synthesis.rst).
 
 ## Targets and measured results
 
-Figures from the bench and sign-off runs on commit d0e48dc and from the placement of runs/placement_lanes.rst
-(commit a347c97). Placement figures use ideal clocks.
+Figures from the pass of record in runs/first_pass.rst: `make signoff` in a fresh clone, every stage built from the
+inputs of commit 27b5506.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
-| clk_core at SS (0.63 V, 100 C) | 1.176 ns, setup slack >= 0 at sign-off | WNS -28.3 ps, TNS -2.51 ns after placement | open: no clock tree or routing yet |
-| clk_sched at SS | 1.876 ns | WNS +446 ps after placement | open: no clock tree or routing yet |
-| placed timing, clk_core | within 5% of the period (>= -59 ps) | -28.3 ps | met |
+| clk_core at SS (0.63 V, 100 C) | 1.176 ns, setup slack >= 0 | +13.3 ps, func | met |
+| clk_sched at SS | 1.876 ns | +397.9 ps (final stage report) | met |
+| hold, every mode and corner | >= 0 | +2.3 ps worst (FF) | met |
+| scan shift at 100 MHz | setup and hold >= 0 | +475 ps setup (SS) | met |
 | group cycles, 128-group list | <= 400 | 341 | met (bench) |
 | group latency, idle block | <= 420 | 405 | met (bench) |
 | every group, first channel read to result | <= 420 | assertion holds in all 12 bench runs | met (bench) |
-| cells | about 50,000 | 120,698 synthesized, 124,851 placed | far over the estimate; LANES stays 4 |
-| SLVT share | <= 32% of cells | 10.6% placed | met at placement |
-| outline | 2:1 rectangle, 53% starting utilization | 265.25 x 132.57 um, 52.90% | met |
+| cells | about 50,000 | 120,686 synthesized, 131,438 placed and routed | far over the estimate; LANES stays 4 |
+| SLVT share | <= 32% of cells | 11.1% of routed cells | met |
+| outline | 2:1 rectangle, 53% starting utilization | die 271.728 x 137.970 um, core 267.408 x 133.650 um, 52.90% | met, frozen |
 | pins | streams north in fabric order, clocks, resets, scan, test south | 335 north in order, 22 south | met (floorplan check) |
-| scan | full scan, 8 chains | 11,290 scan flops, 7 chains of 1,578 or 1,579 and 1 of 241, outputs gated by scan_en | met at placement |
+| scan | full scan, 8 chains | 11,290 scan flops, 7 chains of 1,578 or 1,579 and 1 of 241; shift simulation through every chain passes | met |
 | clock gating | gates on lanes, capacity, readback | 6 ICGx1 with reset in the enable | met |
-| spares | >= 2% of cell area, every type within 25 um | 2.67% of cell area (434 um2), 49 clusters on a 29.7 x 26.7 um grid; farthest core point 32.1 um (SDFHx1, south-west corner) | open: coverage misses 25 um at the corner macros |
-| routing layers | signal on M1 to M7 | M2 to M7 in the flow settings | not routed yet |
-| static IR drop | <= 3% per rail | not run | open |
+| spares | >= 2% of cell area, every type within 25 um | 62 clusters, 3.24% of cell area; farthest core point 24.5 um (SDFHx1, south-west corner) | met |
+| routing layers | signal on M1 to M7 | M2 to M7, 0 router violations, 0 opens and shorts | met |
+| static IR drop | <= 3% per rail | 4.05% on VSS, 3.95% on VDD, at the working-bank macros on the south edge | open |
+| clock slew | 60 ps at TT (sign-off limit) | 84.1 ps at 8 of 11,794 clock pins; insertion 276 ps, skew 58 ps, port register skew 18 ps | open |
+| DRC, LVS | no class beyond a stock block's; clean | 0 judged DRC markers, LVS passes (SRAMs as black boxes) | met |
 | mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 17 of 20 | met |
-| coverage | 90% of lines and branches | passes | met |
-| sign-off | SIGNOFF PASS | not run whole | open |
+| coverage | 90% of lines and branches | 99.1% of lines, 98.4% of branches | met |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; ir, clocks and record open | open |
 
 ## Layout of the repository
 
@@ -48,12 +52,13 @@ Figures from the bench and sign-off runs on commit d0e48dc and from the placemen
 | doc/plan.rst | specification: data flow, numerics, pipeline, clocking, floorplan, sizes |
 | doc/interface.rst | ports, packets, results, readback, resets |
 | doc/design_review.rst | review cases, their fixes and the tests that cover them |
+| doc/integration.rst | integration notes: pins, supplies, feed points, clocks, resets, timing views |
 | model/ | bit-exact reference model, vector generator, accuracy script |
 | rtl/, models/ | SystemVerilog RTL; behavioural models of the SRAM macros |
 | tb/, tests/ | top-level testbench, unit and engine benches, four-state reset simulation, vectors in tests/cases |
 | constraints/ | SDC for the func and shift modes |
-| flow/, Makefile | Yosys synthesis and the OpenROAD flow library: setup, floorplan, grid, pins, scan, spares, placement, clock, ECO |
-| scripts/ | the project's own checks of the floorplan and scan targets |
+| flow/, Makefile | Yosys synthesis and the OpenROAD flow library: setup, floorplan, grid, pins, scan, spares, placement, clock, routing, fill and final views |
+| scripts/ | the project's own checks: floorplan and pins, spares, SLVT share, scan shift, B0 hooks; the IR feed-point generator |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | table of runs and a record of each run that decided something |
 
@@ -69,9 +74,12 @@ read where it lies, in `$FLOW_HOME/platforms/asap7`.
 
 `.ci/run` runs this, the unit and engine benches, the four-state reset simulation, the flow through a quick placement
 (`make ci-flow`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check
-(`make check-floorplan`), and the check that the B0 hooks survive synthesis (`make check-b0-hooks`). It takes about 20
-minutes on this machine.
+unconnected supply), the floorplan and scan check, the spare coverage and SLVT share checks and the scan shift
+simulation on that placement, `signoff run --early` on the placed database, and the check that the B0 hooks survive
+synthesis (`make check-b0-hooks`). It takes about 25 (37 with a routing run beside it) minutes on this machine.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make checks`, `make check-spares`, `make picture`, and the
-trial stages `make cts` and `make groute`.
+`make signoff` builds every stage from synthesis to GDS, runs the project's own checks (`make check-final`: floorplan,
+pins and chains, spare coverage, SLVT share, scan shift through every chain of the final netlist, and the four-state
+reset simulation), and then the whole `signoff run signoff/chennai_gre.toml`. From an empty build folder it takes about
+135 minutes at 8 threads. The stages are also targets of their own: `make synth`, `floorplan`, `place`, `cts`,
+`groute`, `droute`, `final` and `gds`, and `make picture-final` draws the routed design.
