@@ -222,6 +222,11 @@ Clocks and resets
 The two clocks are asynchronous, and every path between them inside the block goes through a synchronizer or a FIFO
 with Gray pointers.
 
+Each clock has its own tree inside the block, with the SRAM clock pins on the register tree. In the first full pass the
+mean arrival at the registers is 277 ps for clk_core and 165 ps for clk_sched at SS (205 and 124 ps at TT, 167 and
+103 ps at FF), and the port registers lie within 20 ps of that mean. Balance your clock ports to these insertion
+delays.
+
 The resets rst_core_n and rst_sched_n are active low and may be asserted with no phase relation to either clock. Each
 passes a two-flop reset synchronizer in its own domain, with no asynchronous clear, and is also synchronized into the
 other domain, so either pin resets the whole block. Both clocks must therefore run while a reset pin is low. A reset pin
