@@ -45,6 +45,16 @@ inputs of commit 27b5506.
 | coverage | 90% of lines and branches | 99.1% of lines, 98.4% of branches | met |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; ir, clocks and record open | open |
 
+## RTL freeze
+
+The RTL is frozen at commit 4a8e456 with LANES = 4: 120,698 synthesized cells (18,759 um2 with the macros) and 11,298
+flops. The die is 271.728 x 137.970 um and the core 267.408 x 133.650 um, sized from the measured area at 52.90%
+starting utilization. The north edge carries the 335 stream pins in the abutting fabric router's order, from west to
+east: s_axis_tdata[0] to [127], s_axis_tvalid, s_axis_tready, s_axis_tlast, m_axis_res_tdata[0] to [63],
+m_axis_res_tvalid, m_axis_res_tready, m_axis_res_tlast, rb_req_valid, rb_req_ready, rb_req_slot[0] to [3],
+m_axis_rb_tdata[0] to [127], m_axis_rb_tvalid, m_axis_rb_tready, m_axis_rb_tlast. Later functional changes go through
+the ECO flow. The plan, section RTL freeze, holds the same figures.
+
 ## Layout of the repository
 
 | Path | Contents |
