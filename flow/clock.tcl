@@ -92,14 +92,35 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_$primary_vt \
   -sink_clustering_enable -apply_ndr none
 puts "clock tree: [expr {[clock seconds] - $start}] s"
 
-# Hang each SRAM clock pin on the nearest leaf of its own tree
+# Give each SRAM a clock buffer of its own, level with the nearest leaf buffer of its tree
+# Hung on a leaf, the macro's pins stretched that leaf by up to 30 um and broke the clock slew limit at its other sinks.
+set macro_nets [dict create]
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$primary_vt]
 foreach {iterm net} $macro_clocks {
-  set leaf [gre_nearest_leaf [gre_clock_leaves $net] $iterm]
-  if {$leaf eq ""} {
-    set leaf $net
+  set macro [[$iterm getInst] getName]
+  if {![dict exists $macro_nets $macro]} {
+    set leaf [gre_nearest_leaf [gre_clock_leaves $net] $iterm]
+    set parent $net
+    set location [[$iterm getInst] getLocation]
+    if {$leaf ne ""} {
+      foreach candidate [$leaf getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set parent [[[$candidate getInst] findITerm A] getNet]
+          set location [[$candidate getInst] getLocation]
+        }
+      }
+    }
+    set index [dict size $macro_nets]
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+    set output [odb::dbNet_create $block clknet_sram_$index]
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    dict set macro_nets $macro $output
   }
-  $iterm connect $leaf
-  puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+  $iterm connect [dict get $macro_nets $macro]
+  puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[dict get $macro_nets $macro] getName]"
 }
 repair_clock_nets
 detailed_placement
