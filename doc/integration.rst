@@ -222,9 +222,9 @@ Clocks and resets
 The two clocks are asynchronous, and every path between them inside the block goes through a synchronizer or a FIFO
 with Gray pointers.
 
-Each clock has its own tree inside the block, with the SRAM clock pins on the register tree. In the first full pass the
-mean arrival at the registers is 277 ps for clk_core and 165 ps for clk_sched at SS (205 and 124 ps at TT, 167 and
-103 ps at FF), and the port registers lie within 20 ps of that mean. Balance your clock ports to these insertion
+Each clock has its own tree inside the block, with the SRAM clock pins on the register tree. In the latest pass the
+mean arrival at the registers is 276 ps for clk_core and 171 ps for clk_sched at SS (205 and 129 ps at TT, 166 and
+107 ps at FF), and the port registers lie within 20 ps of that mean. Balance your clock ports to these insertion
 delays.
 
 The resets rst_core_n and rst_sched_n are active low and may be asserted with no phase relation to either clock. Each
@@ -329,8 +329,8 @@ changes use.
 What was run
 ------------
 
-The figures come from the first full pass, the block's latest whole sign-off run, whose run record holds the
-details. The block is not signed off: static IR drop and clock slew stand open.
+The figures come from the second pass of the first full pass, the block's latest whole sign-off run, whose run record
+holds the details. The block is not signed off: static IR drop stands open.
 
 .. list-table::
    :header-rows: 1
@@ -349,25 +349,25 @@ details. The block is not signed off: static IR drop and clock slew stand open.
      - pass: 7 entries, two-stage synchronizers, reset synchronizers and qualified FIFO words
    * - signoff slack, corners, parasitics
      - setup and hold in func and shift at SS and FF, on extracted parasitics
-     - func setup +13.3 ps at SS, hold +2.3 ps at FF; shift setup +475 ps
+     - func setup +9.5 ps at SS, hold +0.05 ps at FF; shift setup +474 ps
    * - signoff clocks, electrical
      - clock tree, port register arrival, slew, capacitance and fanout
-     - open: clock slew 84.1 ps at TT at 8 clock pins against 60 ps; insertion 276 ps at SS, port register skew 18 ps
+     - pass: clock slew 42.7 ps at TT (at most 60), insertion 276 ps at SS, port register skew 18 ps
    * - signoff sdc, constrained, exceptions
      - the constraints against the specification's budgets
      - pass
    * - signoff placement, macros, grid
      - placement, macro placement and the supply grid
-     - pass: 131,438 cells, 59.7% utilization
+     - pass: 131,889 cells, 59.8% utilization
    * - signoff routing, antenna
      - routing rules, opens and shorts
      - pass: 0 router violations, opens or shorts; no antenna rules in the kit
    * - signoff power
      - power on the testbench workload at TT
-     - 92.4 mW at TT, 61.3 mW of it in the SRAMs
+     - 92.5 mW at TT, 61.3 mW of it in the SRAMs
    * - signoff ir
      - static drop per rail from the feed points above
-     - open: 4.05% on VSS and 3.95% on VDD against 3%
+     - open: 4.06% on VSS and 3.95% on VDD against 3%
    * - signoff drc, lvs
      - the GDS against the kit's decks
      - pass: 0 judged DRC markers; LVS with the SRAMs as black boxes
@@ -376,13 +376,13 @@ details. The block is not signed off: static IR drop and clock slew stand open.
      - pass
    * - make check-spares
      - spare share and coverage of the core
-     - pass: farthest core point 24.5 um, 3.24% of cell area
+     - pass: farthest core point 24.5 um, 3.23% of cell area
    * - make check-b0-hooks
      - the B0 hooks kept through synthesis
      - pass
    * - make check-vt-share
      - SLVT share of the routed cells
-     - pass: 11.1%
+     - pass: 11.0%
    * - make scan-shift
      - a shift through every chain of the final netlist, inversions included
      - pass: 8 chains, 0 mismatches

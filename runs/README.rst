@@ -78,7 +78,7 @@ macros. A dash means that the stage does not give the figure.
      - 0 judged
      - 16,962
      - first_pass.rst
-   * - first full pass, of record
+   * - first full pass, first pass
      - 27b5506
      - whole sign-off
      - +13.3 (func)
@@ -87,4 +87,14 @@ macros. A dash means that the stage does not give the figure.
      - 0
      - 0 judged
      - 16,980
+     - first_pass.rst
+   * - first full pass, second pass (of record)
+     - b12d8fe
+     - whole sign-off
+     - +9.5 (func)
+     - 0
+     - +0.05
+     - 0
+     - 0 judged
+     - 17,013
      - first_pass.rst

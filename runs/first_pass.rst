@@ -1,12 +1,13 @@
 First full pass
 ===============
 
-The frozen RTL was taken through every stage to GDS and through the whole sign-off run. The pass of record was built
+The frozen RTL was taken through every stage to GDS and through the whole sign-off run, twice. The first pass was built
 by ``make`` in a fresh clone with an empty build folder, at 8 threads. The clone was pulled forward as fixes to later
 stages landed, and the content stamps kept every stage whose inputs had not changed, so every stage's inputs are those
 of commit 27b5506: ``make signoff`` at that commit, in that folder, redid nothing up to the GDS and ran the own checks
-and the whole sign-off run. An earlier pass on commit a807180 reached the same
-stages and is kept below as pass 1, because it found the spare coverage miss that the pass of record no longer has. Timing is in ps, setup at SS with maximum RC and hold at FF with minimum RC,
+and the whole sign-off run. The second pass, which closed the first pass's clock slew miss, is the pass of record
+(section Second pass). An earlier pass on commit a807180 is kept below as pass 1, because it found the spare coverage
+miss that the later passes no longer have. Timing is in ps, setup at SS with maximum RC and hold at FF with minimum RC,
 with 5% derates and the SDC's uncertainty. Before extraction it comes from placement or global-route estimates.
 
 Stages
@@ -146,6 +147,63 @@ Own checks
 * SLVT share 11.1% of 131,438 cells (L 19.6%, R 69.3%).
 * scan shift: 8 chains traced and shifted in Verilator from three start states, 0 mismatches, 250 s.
 * four-state reset simulation: 448 samples of the control outputs, 0 unknown bits.
+
+Second pass: a clock buffer for each SRAM
+-----------------------------------------
+
+The clock stage now gives each SRAM a BUFx4f of its own, driven from the input net of the leaf buffer nearest its clock
+pin, in place of hanging the pin on that leaf (commit b12d8fe). The second pass reran the clock tree and every later
+stage on the placement above, with the same make targets and 8 threads, and is the pass of record. Its detailed route
+took 48 minutes and ended with 0 violations. The own checks passed as before (spares 3.23% of cell area and 24.5 um,
+SLVT 11.0% of 131,889 cells, scan shift and four-state).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass
+     - Second pass
+   * - clk_core after the tree and repair, SS
+     - -7.7
+     - -7.1
+   * - clk_core after global-route repair, SS
+     - -4.1
+     - -2.2
+   * - setup, func, SS / TT / FF
+     - +13.3 / +328 / +488
+     - +9.5 / +326 / +484
+   * - hold, func, SS / TT / FF
+     - +17.0 / +13.7 / +2.3
+     - +9.9 / +10.6 / +0.05
+   * - setup, shift, SS
+     - +475
+     - +474
+   * - clock slew at TT, worst
+     - 84.1 ps, 8 pins over 60 ps
+     - 42.7 ps, 0 pins over
+   * - clock skew / port register skew, SS
+     - 58 / 18 ps
+     - 41 / 18 ps
+   * - cells, taps and fill aside
+     - 131,438
+     - 131,889
+   * - signal wire, vias
+     - 668,568 um, 1,248,974
+     - 669,711 um, 1,250,736
+   * - power at TT
+     - 92.4 mW
+     - 92.5 mW
+   * - static IR drop, VSS
+     - 4.05%
+     - 4.06%
+   * - DRC markers in stock rules
+     - 25,687
+     - 25,606
+
+The SRAM clocks now arrive later than the leaves beside them (up to 407 ps at SS after the tree, against 365 ps before),
+which takes hold at channel bank 0's address input down to +0.05 ps at FF. That margin is thin, and the next pass should
+give the macro inputs a hold margin of their own. The whole sign-off run of the second pass took 25 minutes, and its verdict is SIGNOFF
+OPEN: 27 checks pass, ir and record are open, and frozen, antenna, rebuilt, levels and faults have nothing to judge.
 
 Excerpts
 --------

@@ -10,40 +10,40 @@ macros.
 ![Routed design](doc/layout_routed.png)
 
 The block is not signed off yet. The first full pass took the frozen RTL to a routed, filled GDS and ran the whole
-sign-off: every check passes except static IR drop (4.05% against 3%) and clock slew (84.1 ps at 8 clock pins against
-60 ps at TT), which stand open in `signoff/pending` with their figures, together with the run record that only a
-passing run may write. Setup and hold
+sign-off: every check passes except static IR drop (4.05% against 3%), which stands open in `signoff/pending` with
+its figure, together with the run record that only a passing run may write. A second pass gave each SRAM a clock buffer
+of its own and closed the clock slew miss of the first. Setup and hold
 are met in func and shift at SS, TT and FF with extracted parasitics. The RTL is frozen (doc/plan.rst, section RTL
 freeze). The cell count is 2.4 times the planned 50,000 (see runs/first_synthesis.rst).
 
 ## Targets and measured results
 
-Figures from the pass of record in runs/first_pass.rst: `make signoff` in a fresh clone, every stage built from the
-inputs of commit 27b5506.
+Figures from the second pass in runs/first_pass.rst, the pass of record: every stage built by `make` from the inputs of
+commit b12d8fe, on the placement of the first pass.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
-| clk_core at SS (0.63 V, 100 C) | 1.176 ns, setup slack >= 0 | +13.3 ps, func | met |
-| clk_sched at SS | 1.876 ns | +397.9 ps (final stage report) | met |
-| hold, every mode and corner | >= 0 | +2.3 ps worst (FF) | met |
-| scan shift at 100 MHz | setup and hold >= 0 | +475 ps setup (SS) | met |
+| clk_core at SS (0.63 V, 100 C) | 1.176 ns, setup slack >= 0 | +9.5 ps, func | met |
+| clk_sched at SS | 1.876 ns | +396.1 ps (final stage report) | met |
+| hold, every mode and corner | >= 0 | +0.05 ps worst (FF, channel bank 0 address) | met |
+| scan shift at 100 MHz | setup and hold >= 0 | +474 ps setup (SS) | met |
 | group cycles, 128-group list | <= 400 | 341 | met (bench) |
 | group latency, idle block | <= 420 | 405 | met (bench) |
 | every group, first channel read to result | <= 420 | assertion holds in all 12 bench runs | met (bench) |
-| cells | about 50,000 | 120,686 synthesized, 131,438 placed and routed | far over the estimate; LANES stays 4 |
-| SLVT share | <= 32% of cells | 11.1% of routed cells | met |
+| cells | about 50,000 | 120,686 synthesized, 131,889 placed and routed | far over the estimate; LANES stays 4 |
+| SLVT share | <= 32% of cells | 11.0% of routed cells | met |
 | outline | 2:1 rectangle, 53% starting utilization | die 271.728 x 137.970 um, core 267.408 x 133.650 um, 52.90% | met, frozen |
 | pins | streams north in fabric order, clocks, resets, scan, test south | 335 north in order, 22 south | met (floorplan check) |
 | scan | full scan, 8 chains | 11,290 scan flops, 7 chains of 1,578 or 1,579 and 1 of 241; shift simulation through every chain passes | met |
 | clock gating | gates on lanes, capacity, readback | 6 ICGx1 with reset in the enable | met |
-| spares | >= 2% of cell area, every type within 25 um | 62 clusters, 3.24% of cell area; farthest core point 24.5 um (SDFHx1, south-west corner) | met |
+| spares | >= 2% of cell area, every type within 25 um | 62 clusters, 3.23% of cell area; farthest core point 24.5 um (SDFHx1, south-west corner) | met |
 | routing layers | signal on M1 to M7 | M2 to M7, 0 router violations, 0 opens and shorts | met |
 | static IR drop | <= 3% per rail | 4.05% on VSS, 3.95% on VDD, at the working-bank macros on the south edge | open |
-| clock slew | 60 ps at TT (sign-off limit) | 84.1 ps at 8 of 11,794 clock pins; insertion 276 ps, skew 58 ps, port register skew 18 ps | open |
+| clock slew | 60 ps at TT (sign-off limit) | 42.7 ps worst, 0 of 11,794 pins over; insertion 276 ps, skew 41 ps, port register skew 18 ps | met |
 | DRC, LVS | no class beyond a stock block's; clean | 0 judged DRC markers, LVS passes (SRAMs as black boxes) | met |
 | mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 17 of 20 | met |
 | coverage | 90% of lines and branches | 99.1% of lines, 98.4% of branches | met |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; ir, clocks and record open | open |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; ir and record open | open |
 
 ## RTL freeze
 
