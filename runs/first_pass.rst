@@ -82,7 +82,7 @@ ps with the same hold. Cells, area and SLVT share leave the taps and fillers out
 Sign-off
 --------
 
-``signoff run signoff/chennai_gre.toml`` ran every check on the pass of record in 28 minutes (routing is the
+``signoff run signoff/chennai_gre.toml`` ran every check on the first pass in 28 minutes (routing is the
 longest check), and the own checks before it took 9. The stages took 4 minutes (synthesis), 1, 27, 11, 15, 31 and 4 to
 the final database, so ``make signoff`` from an empty folder needs about 2 hours 15 minutes. Every check passes except
 ir, clocks and record, which stand in signoff/pending with the figures below, and the verdict is SIGNOFF OPEN: 26 checks pass, ir, clocks and record are open, and frozen, antenna,
@@ -137,7 +137,7 @@ path are met after repair, and the two slack figures that rest on random runs in
 Own checks
 ----------
 
-``make check-final`` ran on the final database and netlist of the pass of record, and every check passed:
+``make check-final`` ran on the final database and netlist of the first pass, and every check passed:
 
 * floorplan: core 267.41 x 133.65 um (aspect 2.001), 52.90% starting utilization, 335 north pins in the fabric order,
   22 south pins, chains of 1,578 or 1,579 flops on clk_core and 241 on clk_sched, every one of 11,290 scan flops on a
