@@ -147,3 +147,84 @@ Figures
 
 The figures come from ``signoff run signoff/chennai_gre.toml --only bench,coverage,mutants``, before and after the change.
 Gate-level runs of the extended bench (gatesim) were not made.
+
+Revision B0: the noise log at bit 35
+------------------------------------
+
+The B0 sign-off's mutants run passed, but with one survivor that the A0 bench catches on A0::
+
+   PASS  mutants      2 of 2 items passed, 119 s
+           note: survivor 6 (all): rtl/gre_log2.sv:15: u_engine.u_capacity.u_noise_log.leading_one[35] stuck at 0 in '~|(value >> (bit_index + 1))', in the logic of u_engine.u_capacity.u_noise_log.leading_one (Yosys's $reduce_or, pin A, bit 6 of 7)
+
+The net that carries the name leading_one[35] is value[35], since the two are equal, and the mutant holds it at 0 only
+where it enters the seven-bit reduction that decides leading_one[28]. The noise log then also takes bit 28 for a
+leading one when bit 35 is the only one above it, and reads position 63 (35 OR 28) with a wrong fraction. A copy of the
+patched RTL with leading_one[35] itself held at 0 already fails the B0 bench (group 104, the full-scale column at a
+noise variance of 8FFFFFFFF), so only the reduction input survived.
+
+The A0 corners case runs a noise variance of 2^35 + 2^28, which catches the mutant on A0. Under the layer rule of the
+interface document (section B0 revision), a noise variance with bit 35 set keeps a layer only if the pivot norm's top
+four bits are 8 as well, which means a pivot norm of exactly 2^35: a full-scale column that no earlier pivot has
+downdated. That phase of corners has none. Its full-scale user is pivoted last and downdated below 2^35, so all its
+layers are dropped, and every group reports a rate of 0 that no longer depends on the noise log. The layer rule case
+does keep the full-scale column at threshold 8, but its noise variance there has the lower 32 bits all ones, so bits
+34 to 29 are never all zero and the misread cannot happen.
+
+The layer rule case now ends with 131 more phases, one noise variance each: 2^p alone for p = 32 to 35, and 2^p with a
+second one at each lower bit k from 1 up and every other bit below k set, leaving out values of 9 x 2^32 or more. Each
+phase runs the full-scale column alone and after seven orthogonal columns of top bits 7. The full-scale layer is kept at
+every value and the other seven at p up to 34. The generator checks that every value keeps a layer and that taking its
+second one for a leading one would change a kept layer's rate. For k = 0 that misread adds position 0 and fraction 0,
+so it changes nothing and is not in the list. Alternate ones below k are needed at 2^33 + 2^32, where ones all the way
+down give the same fraction. The generator also stops when a case outgrows the testbench's arrays, which b0_layer_rule
+now nearly fills (485 of 512 packets, 3,765 of 4,096 input beats, 381 of 512 groups). The existing vectors are
+unchanged, and the files only gain lines.
+
+Each new check failed once on a bad input. The patched RTL copies below change only the noise log instance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - RTL copy without value[35] in the reduction of leading_one[28] (mutant 6)
+     - ``BENCH FAIL layer_rule: result of group 373 (list group 0) beat 0 is 00000166151200e0, expected 00000fe9151200e0``
+   * - RTL copies without value[p] in the reduction of leading_one[k], for (p, k) = (35, 1), (34, 20), (33, 32), (32, 5)
+     - BENCH FAIL at groups 319, 289, 247 and 129, the first phase of each pair
+   * - RTL copy with leading_one[35] held at 0
+     - ``BENCH FAIL layer_rule: result of group 104 (list group 1) beat 0 is 0000bff2188201a0, expected 00000f12188201a0``,
+       before the change as well
+   * - generator with ones all the way below the second one
+     - ``gen_cases_b0: FAIL, noise variances that keep no layer or hide a misread leading one: 3ffffffff``
+   * - a stand-in case of 5,000 input beats in 301 phases
+     - ``gen_cases_b0: FAIL, fake does not fit the testbench: input beats 5000 of 4096, phases 301 of 256``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - B0 mutants, all modules (bar 26 of 30)
+     - 28 of 30 (survivors 6 and 13)
+     - 29 of 30 (survivor 13)
+   * - B0 mutants, control logic (bar 14 of 20)
+     - 18 of 20 (survivors 91 and 100)
+     - 18 of 20 (survivors 91 and 100)
+   * - B0 coverage, lines and branches
+     - 99.4% and 99.3%
+     - 99.4% and 99.3%
+   * - make b0-bench, 12 runs, simulation time
+     - pass, 1.3 s
+     - pass, 1.9 s
+   * - run test=corners,b0=layer_rule, simulated time
+     - 77 us
+     - 283 us
+   * - group_latency and group_cycles
+     - 405 and 341
+     - 405 and 341
+
+The figures come from ``make b0-vectors-check b0-bench`` and ``signoff run signoff/chennai_gre_b0.toml -j 4 -D b0=BUILD
+--only lock,design,bench,coverage,mutants`` with BUILD the B0 build folder after ``make b0-design``. The A0 bench
+(``signoff run signoff/chennai_gre.toml --only bench``) passes 16 of 16 items with its vectors unchanged. The B0 bench was
+not run on the B0 netlist, and gatesim was not run.
