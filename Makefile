@@ -159,14 +159,18 @@ scan-shift: $(BUILD)/6_final.odb
 four-state:
 	bash tests/four_state/run.sh
 
+# Sign off A0, then make B0 from the routed A0 database and sign it off
 signoff: $(BUILD)/6_final.gds
 	@mkdir -p $(LOGS)
 	@status=0; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	signoff run signoff/$(DESIGN).toml 2>&1 | tee $(LOGS)/signoff.log; \
 	grep -Eq '^SIGNOFF PASS' $(LOGS)/signoff.log || status=1; \
-	echo "make signoff: own checks and signoff $$( [ $$status -eq 0 ] && echo passed || echo did not pass)"; \
-	exit $$status
+	echo "make signoff: A0 own checks and signoff $$( [ $$status -eq 0 ] && echo passed || echo did not pass)"; \
+	b0_status=0; \
+	$(MAKE) --no-print-directory b0-signoff || b0_status=1; \
+	echo "make signoff: A0 $$( [ $$status -eq 0 ] && echo passed || echo did not pass), B0 $$( [ $$b0_status -eq 0 ] && echo passed || echo did not pass)"; \
+	exit $$((status | b0_status))
 
 # Quick placement for CI, without timing-driven placement and setup repair
 $(STAMPS)/ci-place: FORCE $(PLACE_INPUTS)
@@ -242,4 +246,5 @@ include flow/views.mk
 
 # Revision B0: the patched RTL copy and its lint
 include eco/b0_rtl.mk
+include eco/b0_bench.mk
 include eco/b0_eco.mk

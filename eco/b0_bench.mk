@@ -42,7 +42,10 @@ b0-vectors-check:
 # Copy the A0 bench afresh and patch the copy, so that tb/ stays as A0 runs it
 b0-tb: $(B0_TB)
 
-$(B0_TB): $(B0_TB_PATCH) tb/chennai_gre_tb.sv
+$(B0_STAMPS)/tb: FORCE $(B0_TB_PATCH) tb/chennai_gre_tb.sv
+	$(content_stamp)
+
+$(B0_TB): $(B0_STAMPS)/tb
 	@echo "b0-tb: patching a copy of tb/chennai_gre_tb.sv in $(B0_BUILD)"
 	rm -rf $(B0_BUILD)/tb
 	mkdir -p $(B0_BUILD)/tb

@@ -6,7 +6,7 @@ B0_SYNTH := $(B0_BUILD)/1_synth.v
 B0_DB := $(B0_BUILD)/6_final.odb
 B0_LOGS := $(B0_BUILD)/logs
 B0_REPORTS := $(B0_BUILD)/reports
-B0_THREADS ?= 4
+B0_THREADS ?= $(THREADS)
 B0_OPENROAD = openroad -exit -no_init -threads $(B0_THREADS)
 
 .PHONY: b0-synth b0-design b0-eco b0-gds b0-count b0-xor b0-scan-shift b0-floorplan b0-spares b0-checks b0-signoff
@@ -14,7 +14,10 @@ B0_OPENROAD = openroad -exit -no_init -threads $(B0_THREADS)
 # Resynthesize the patched RTL with the flow's own script
 b0-synth: $(B0_SYNTH)
 
-$(B0_SYNTH): $(B0_RTL)/.patched flow/synth.tcl flow/libraries.tcl flow/settings.tcl
+$(B0_STAMPS)/synth: FORCE $(B0_PATCH) $(RTL_FILES) flow/synth.tcl flow/libraries.tcl flow/settings.tcl
+	$(content_stamp)
+
+$(B0_SYNTH): $(B0_STAMPS)/synth | $(B0_RTL)/.patched
 	@mkdir -p $(B0_LOGS) $(B0_REPORTS)
 	@echo "b0-synth: synthesizing the patched RTL into $@"
 	GRE_RTL_FILES="$(B0_RTL_FILES)" GRE_NETLIST=$@.new GRE_REPORTS=$(B0_REPORTS)/synth \
@@ -25,16 +28,23 @@ $(B0_SYNTH): $(B0_RTL)/.patched flow/synth.tcl flow/libraries.tcl flow/settings.
 # Describe the patched RTL for the B0 sign-off
 b0-design: $(B0_BUILD)/design.json
 
-$(B0_BUILD)/design.json: design.json $(B0_RTL)/.patched
-	python3 -c 'import json, sys; d = json.load(open("design.json")); d["files"] = [f.replace("rtl/", sys.argv[1] + "/", 1) for f in d["files"]]; json.dump(d, open(sys.argv[2], "w"), indent=2)' $(B0_RTL) $@
+$(B0_STAMPS)/design: FORCE design.json scripts/b0_design.py eco/b0_bench.mk
+	$(content_stamp)
+
+$(B0_BUILD)/design.json: $(B0_STAMPS)/design $(B0_RTL)/.patched $(B0_TB)
+	python3 scripts/b0_design.py design.json --rtl $(B0_RTL) --bench $(B0_TB) --data $(B0_CASES) \
+	  --runs "$(B0_BENCH_RUNS)" --model model/gre_model_b0.py --out $@
 
 # Make the two changes from spares on the routed A0 database and route the touched nets
 b0-eco: $(B0_DB)
 
-$(B0_DB): $(B0_A0)/6_final.odb $(B0_SYNTH) flow/eco_b0.tcl $(SETUP) $(SDC)
+$(B0_STAMPS)/eco: FORCE $(B0_A0)/6_final.odb $(B0_SYNTH) flow/eco_b0.tcl flow/eco_route_b0.tcl scripts/eco_def.py $(SETUP) $(SDC)
+	$(content_stamp)
+
+$(B0_DB): $(B0_STAMPS)/eco
 	@mkdir -p $(B0_LOGS) $(B0_REPORTS)
 	@echo "b0-eco: reconnecting spares on $(B0_A0)/6_final.odb"
-	GRE_INPUT=$(B0_A0)/6_final.odb GRE_OUTPUT=$@ GRE_REPORTS=$(B0_REPORTS) GRE_B0_SYNTH=$(B0_SYNTH) GRE_THREADS=$(B0_THREADS) \
+	GRE_INPUT=$(B0_A0)/6_final.odb GRE_OUTPUT=$@ GRE_REPORTS=$(B0_REPORTS) GRE_LOGS=$(B0_LOGS) GRE_B0_SYNTH=$(B0_SYNTH) GRE_THREADS=$(B0_THREADS) \
 	  $(B0_OPENROAD) -log $(B0_LOGS)/6_eco.log flow/eco_b0.tcl > /dev/null || { grep -E "^eco:|ERROR|Error" $(B0_LOGS)/6_eco.log | tail -20; exit 1; }
 	@grep -E "^eco:" $(B0_LOGS)/6_eco.log
 
@@ -90,7 +100,7 @@ b0-signoff: $(B0_BUILD)/6_final.gds $(B0_BUILD)/design.json
 	@mkdir -p $(B0_LOGS)
 	@status=0; \
 	$(MAKE) --no-print-directory b0-checks || status=1; \
-	signoff run signoff/$(DESIGN)_b0.toml 2>&1 | tee $(B0_LOGS)/signoff.log; \
+	signoff run signoff/$(DESIGN)_b0.toml -D a0=$(B0_A0) -D b0=$(B0_BUILD) 2>&1 | tee $(B0_LOGS)/signoff.log; \
 	grep -Eq '^SIGNOFF PASS' $(B0_LOGS)/signoff.log || status=1; \
 	echo "make b0-signoff: own checks and signoff $$( [ $$status -eq 0 ] && echo passed || echo did not pass)"; \
 	exit $$status

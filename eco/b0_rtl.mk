@@ -1,6 +1,7 @@
 # Revision B0 RTL from the frozen RTL and its patch
 
 B0_BUILD ?= build/chennai_gre_b0
+B0_STAMPS := $(B0_BUILD)/stamps
 B0_RTL := $(B0_BUILD)/rtl
 B0_PATCH ?= eco/b0_rtl.patch
 B0_RTL_FILES = $(patsubst rtl/%,$(B0_RTL)/%,$(RTL_FILES))
@@ -11,7 +12,10 @@ B0_LINT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RV
 b0-rtl: $(B0_RTL)/.patched
 
 # Copy rtl/ afresh and patch the copy, so that rtl/ stays as frozen
-$(B0_RTL)/.patched: $(B0_PATCH) $(wildcard rtl/*.sv)
+$(B0_STAMPS)/rtl: FORCE $(B0_PATCH) $(RTL_FILES)
+	$(content_stamp)
+
+$(B0_RTL)/.patched: $(B0_STAMPS)/rtl
 	@echo "b0-rtl: patching a copy of rtl/ in $(B0_BUILD)"
 	rm -rf $(B0_RTL)
 	mkdir -p $(B0_BUILD)

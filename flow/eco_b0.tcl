@@ -1,9 +1,10 @@
 # Chennai-GRE revision B0 ECO
 
 # Spares of each change
-# The spare clusters are fixed at the floorplan, so these names hold in every A0 build of it. Rows 2 to 5 of
+# The spare clusters are fixed at the floorplan, so these names hold in every A0 build of it. Rows 1, 2, 5 and 6 of
 # cluster 28 build the comparator, and cluster 40 holds the final gate and the sticky flag. Every cluster keeps at
-# least one free cell of each type.
+# least one free cell of each type. The XOR2x1 of rows 3 and 4 are not used, because the A0 tie net runs through
+# their A inputs, so that cutting them off it would split it.
 set eco_spares {
   layer_rule {
     noise_invert_0 spare_28_5_INVx1
@@ -11,12 +12,12 @@ set eco_spares {
     differ_1       spare_28_2_XOR2x1
     equal_1        spare_28_2_INVx1
     compare_1      spare_28_2_AO22x1
-    differ_2       spare_28_3_XOR2x1
-    equal_2        spare_28_3_INVx1
-    compare_2      spare_28_3_AO22x1
-    differ_3       spare_28_4_XOR2x1
-    equal_3        spare_28_4_INVx1
-    compare_3      spare_28_4_AO22x1
+    differ_2       spare_28_1_XOR2x1
+    equal_2        spare_28_1_INVx1
+    compare_2      spare_28_1_AO22x1
+    differ_3       spare_28_6_XOR2x1
+    equal_3        spare_28_6_INVx1
+    compare_3      spare_28_6_AO22x1
     active_gate    spare_40_0_AO22x1
   }
   sticky_flag {
@@ -474,8 +475,10 @@ proc gre_eco_take {change role type} {
 # Spares, their tie nets and the kept B0 nets are dont_touch, which forbids any edit, so the flag is lifted for the
 # edit alone.
 set touched [dict create]
+set gained [dict create]
+set removed_pins [dict create]
 proc gre_eco_connect {inst pin net} {
-  global touched
+  global touched gained removed_pins
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   set objects [list $inst $net]
@@ -488,10 +491,12 @@ proc gre_eco_connect {inst pin net} {
   }
   if {$old ne "NULL"} {
     dict set touched [$old getName] $old
+    dict lappend removed_pins [$old getName] $iterm
     $iterm disconnect
   }
   $iterm connect $net
   dict set touched [$net getName] $net
+  dict set gained [$net getName] 1
   foreach object $objects flag $held {
     $object setDoNotTouch $flag
   }
@@ -504,10 +509,6 @@ proc gre_eco_net {name} {
   }
   return [odb::dbNet_create $block $name]
 }
-
-# Start the incremental global route before the first edit, so that it sees every change
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-global_route -start_incremental
 
 # Build the layer rule comparator by its inputs
 # It forms ~(norm < noise) on the top four bits from the flops' QN pins, bit 0 first, and each higher bit passes
@@ -820,72 +821,221 @@ proc gre_eco_m1_patch {net shape} {
   odb::dbNet_destroy $scratch
 }
 
-# Record the A0 pads of the nets to route again, then remove their wires
+# Keep the A0 VIA12s of the changed nets
+# Every A0 VIA12 on a pin of a changed net stays where it is, with its M1 pad, on the net that holds the pin in B0,
+# so that M1 and V1 keep the A0 geometry there. The router reaches such a pin on the via's M2 pad.
+# Collect the M2 boxes of a net's wire, in database units
+proc gre_eco_m2_boxes {net} {
+  set boxes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $boxes
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M2"} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
 set a0_pads {}
-set rerouted 0
+set kept_vias {}
+set via_file [open $output_root.vias w]
 dict for {name net} $touched {
-  foreach shape [gre_eco_m1_shapes $net] {
-    lappend a0_pads $shape
+  set m2_boxes [gre_eco_m2_boxes $net]
+  set members [$net getITerms]
+  if {[dict exists $removed_pins $name]} {
+    lappend members {*}[dict get $removed_pins $name]
+  }
+  foreach pad [gre_eco_m1_shapes $net] {
+    set owner ""
+    foreach iterm $members {
+      foreach pair [$iterm getGeometries] {
+        lassign $pair layer rect
+        if {[$layer getName] eq "M1" && [gre_eco_overlap $pad [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]]} {
+          set owner $iterm
+        }
+      }
+    }
+    if {$owner eq ""} {
+      error "eco: a VIA12 of $name at {$pad} lies on no pin of the net"
+    }
+    set x [expr {([lindex $pad 0] + [lindex $pad 2]) / 2}]
+    set y [expr {([lindex $pad 1] + [lindex $pad 3]) / 2}]
+    set left $x
+    set right $x
+    foreach box $m2_boxes {
+      lassign $box x1 y1 x2 y2
+      if {$y1 <= $y && $y <= $y2 && $x1 <= $x && $x <= $x2} {
+        set left [expr {min($left, $x1)}]
+        set right [expr {max($right, $x2)}]
+      }
+    }
+    lappend a0_pads $pad
+    lappend kept_vias [list $owner $x $y]
+    puts $via_file [join [list via [[$owner getInst] getName]/[[$owner getMTerm] getName] $x $y $left $right]]
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
 }
-puts "eco: $rerouted nets to route again, [llength $a0_pads] A0 pads on M1 on them"
+close $via_file
+puts "eco: [dict size $touched] nets to route again, [llength $kept_vias] A0 VIA12s kept on their pins"
 
-# Fence the pins of the routed nets on M1
-# A new VIA12 whose M1 pad reaches past its pin changes M1. The router's via-in-pin option cannot be used, because
-# it leaves pins of untouched nets without an access point (DRT-1231), so a thin M1 obstruction around each routed pin,
-# inside its own cell, steers the router to access points inside the pin. The obstructions go again after routing.
-set m1_layer [[[ord::get_db] getTech] findLayer M1]
-set fenced [dict create]
-set fences {}
-dict for {name net} $touched {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set key [$inst getName]/[[$iterm getMTerm] getName]
-    if {[dict exists $fenced $key]} {
-      continue
-    }
-    dict set fenced $key 1
-    set pin ""
-    foreach pair [$iterm getGeometries] {
-      lassign $pair layer rect
-      if {[$layer getName] ne "M1"} {
-        continue
+# Route the changed nets in a session of their own
+# There every other net is a special net that keeps its A0 wiring, so the router treats that wiring as fixed and
+# asks no access point of any other pin. Each cell on a changed net takes a copy of its master whose changed pins
+# keep only the M1 where a whole VIA12 pad fits, so that no new pad reaches past a pin. The router's via-in-pin
+# option on the whole database stops at pins of untouched nets that have no such access point (DRT-1231).
+set route_list $output_root.route_nets
+set file [open $route_list w]
+puts $file [join [dict keys $touched] \n]
+close $file
+write_def $output_root.edit.def
+# Route, and where the router finds no access point on a pin, let the pin take a new VIA12 inside it, then anywhere
+set mode_file $output_root.pin_modes
+close [open $mode_file w]
+set pin_modes [dict create]
+# When that does not converge, the last attempt routes with the cells' own masters and drops the kept vias, so that
+# B0 is routed whatever M1 then shows, and the M1 check below reports it.
+set start [clock seconds]
+set plain 0
+for {set attempt 1} {1} {incr attempt} {
+  set route_log $::env(GRE_LOGS)/6_eco_route_$attempt.log
+  if {$plain} {
+    puts [exec python3 $flow_root/scripts/eco_def.py hold $output_root.edit.def $route_list $output_root.hold.def]
+    set masters ""
+  } else {
+    puts [exec python3 $flow_root/scripts/eco_def.py hold $output_root.edit.def $route_list $output_root.hold.def \
+      --cell-lef {*}$cell_lefs --out-lef $output_root.eco.lef --vias $output_root.vias --pin-modes $mode_file \
+      --via-wires $output_root.via_wires]
+    set masters $output_root.eco.lef
+  }
+  if {![catch {exec env GRE_INPUT=$output_root.hold.def GRE_OUTPUT=$output_root.routed.def GRE_ECO_LEF=$masters \
+    openroad -exit -no_init -log $route_log $flow_root/flow/eco_route_b0.tcl > /dev/null}]} {
+    break
+  }
+  if {$plain} {
+    error "eco: the route of the changed nets failed, see $route_log"
+  }
+  set file [open $route_log]
+  set text [read $file]
+  close $file
+  set pins {}
+  set whole_pins {}
+  foreach {match pin} [regexp -all -inline {No access point for (\S+) } $text] {
+    lappend pins $pin
+  }
+  foreach {match list} [regexp -all -inline {Valid access pattern combination not found for\s*\n((?:[^\[\n][^\n]*\n)+)} $text] {
+    foreach name [split [string trim $list] \n] {
+      set inst [$block findInst [string trim $name]]
+      if {$inst eq "NULL"} {
+        error "eco: the router names an unknown cell $name"
       }
-      set shape [odb::newSetFromRect [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-      set pin [expr {$pin eq "" ? $shape : [odb::orSet $pin $shape]}]
-    }
-    if {$pin eq ""} {
-      continue
-    }
-    set box [$inst getBBox]
-    set ring [odb::andSet [odb::bloatSet $pin 9 11] [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
-    foreach other [$inst getITerms] {
-      foreach pair [$other getGeometries] {
-        lassign $pair layer rect
-        if {[$layer getName] eq "M1"} {
-          set ring [odb::subtractSet $ring [odb::newSetFromRect [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [dict exists $touched [[$iterm getNet] getName]]} {
+          lappend whole_pins [$inst getName]/[[$iterm getMTerm] getName]
         }
       }
     }
-    foreach rect [odb::getRectangles $ring] {
-      lappend fences [odb::dbObstruction_create $block $m1_layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-    }
+  }
+  set pins [lsort -unique $pins]
+  if {$attempt >= 4 || [llength $pins] + [llength $whole_pins] == 0} {
+    puts "eco: attempt $attempt failed, see $route_log; the last attempt uses the cells' own masters"
+    set plain 1
+    continue
+  }
+  foreach pin $pins {
+    dict set pin_modes $pin [expr {[dict exists $pin_modes $pin] ? "whole" : "inside"}]
+  }
+  foreach pin $whole_pins {
+    dict set pin_modes $pin whole
+  }
+  set file [open $mode_file w]
+  dict for {pin mode} $pin_modes {
+    puts $file "$mode $pin"
+  }
+  close $file
+  puts "eco: [llength $pins] pins have no access point and take a new VIA12: [lrange $pins 0 5]"
+  puts "eco: [llength $whole_pins] pins of cells without an access pattern take their whole shapes: [lrange $whole_pins 0 5]"
+}
+puts "eco: route of the changed nets [expr {[clock seconds] - $start}] s"
+puts [exec python3 $flow_root/scripts/eco_def.py wires $output_root.routed.def $route_list $output_root.wires.tcl]
+
+# Encode the routed wires and the kept A0 VIA12s into the database
+set tech [[ord::get_db] getTech]
+source $output_root.wires.tcl
+set via_paths [dict create]
+set dropped [dict create]
+if {$plain} {
+  foreach item $kept_vias {
+    dict set dropped "[lindex $item 1] [lindex $item 2]" 1
+  }
+  close [open $output_root.via_wires w]
+}
+set file [open $output_root.via_wires]
+foreach line [split [read $file] \n] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  # Split on spaces, since instance names hold backslashes that a list would read as escapes
+  lassign [split [string trim $line] " "] kind key x y track
+  set slash [string last / $key]
+  set iterm [[$block findInst [string range $key 0 [expr {$slash - 1}]]] findITerm [string range $key [expr {$slash + 1}] end]]
+  if {$kind eq "drop"} {
+    dict set dropped "$x $y" 1
+  } else {
+    dict lappend via_paths [[$iterm getNet] getName] [list M2 [list point $track $y] [list point $x $y]]
   }
 }
-puts "eco: [llength $fences] M1 obstructions around [dict size $fenced] pins"
-
-# Route the ECO nets on M2 to M7
-global_route -end_incremental
-set start [clock seconds]
-detailed_route -output_drc $report_dir/eco_b0_route.drc.rpt -verbose 1
-puts "eco: detailed route [expr {[clock seconds] - $start}] s"
-foreach fence $fences {
-  odb::dbObstruction_destroy $fence
+close $file
+foreach item $kept_vias {
+  lassign $item iterm x y
+  if {![dict exists $dropped "$x $y"]} {
+    dict lappend via_paths [[$iterm getNet] getName] [list M1 [list point $x $y] {via VIA12}]
+  }
+}
+puts "eco: [expr {[llength $kept_vias] - [dict size $dropped]}] A0 VIA12s kept, [dict size $dropped] dropped on pins reached on their whole shapes"
+foreach item $eco_wires {
+  lassign $item name paths
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+    error "eco: routed net $name is missing or has a wire already"
+  }
+  if {[dict exists $via_paths $name]} {
+    lappend paths {*}[dict get $via_paths $name]
+    dict unset via_paths $name
+  }
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  foreach path $paths {
+    set steps [lassign $path layer]
+    $encoder newPath [$tech findLayer $layer] ROUTED
+    foreach step $steps {
+      set values [lassign $step kind]
+      switch $kind {
+        point {$encoder addPoint {*}$values}
+        via {$encoder addTechVia [$tech findVia [lindex $values 0]]}
+        rect {$encoder addRect {*}$values}
+      }
+    }
+  }
+  $encoder end
+  $net setDoNotTouch $held
+}
+if {[dict size $via_paths]} {
+  error "eco: kept A0 VIA12s on nets that were not routed: [dict keys $via_paths]"
 }
 
 # Count nets without wires and router violations
@@ -995,6 +1145,8 @@ source $flow_root/flow/report.tcl
 set endpoints [list $active_s1 $sticky {*}$column_17]
 foreach mode {func shift} {
   gre_read_sdc $mode
+  # The flow's extra hold uncertainty at the SRAM clock pins outlives a new read_sdc, so take it off for the sign-off modes.
+  unset_clock_uncertainty -hold [get_pins -of_objects [get_cells -filter "ref_name=~fake*"] -filter "is_clock"]
   gre_report $report_dir/eco_b0_$mode
   set pins [lmap flop $endpoints {get_pins [$flop getName]/D}]
   report_checks -path_delay max -corner ss -to $pins -group_path_count 3 -format full_clock_expanded \
