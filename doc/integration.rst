@@ -299,6 +299,34 @@ must use the netlist as it stands. Each scan_out passes an AND with scan_en, so 
 opens every clock gate, and test_mode bypasses the reset synchronizers, so that in test each domain's reset follows its
 own pin directly.
 
+The chains differ between the revisions, because the B0 sticky flop joins chain 3 ahead of u_result.layers_held[17].
+Each flop inverts, so a chain of odd length inverts from scan_in to scan_out. The table gives the flops on each chain
+as read from the final netlists by the scan shift simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - A0 flops
+     - B0 flops
+   * - 0, 1, 5
+     - clk_core
+     - 1,578
+     - 1,578
+   * - 2, 4, 6
+     - clk_core
+     - 1,579
+     - 1,579
+   * - 3
+     - clk_core
+     - 1,578
+     - 1,579
+   * - 7
+     - clk_sched
+     - 241
+     - 241
+
 Timing views
 ------------
 
@@ -403,7 +431,7 @@ runs the same checks on the views in a folder without writing them.
 
 The figures below rest on the SRAMs' typical view and its 10% derate, so they are estimates. Each is for a rising
 transition, and clock to output is taken at the smallest load of the model's table (1.44 fF) and includes the insertion
-delay.
+delay. They come from the A0 views of the third pass, and the B0 views give the same figures to the picosecond.
 
 .. list-table::
    :header-rows: 1
@@ -413,45 +441,53 @@ delay.
      - clk_sched insertion, min to max
      - Clock to output, fastest to slowest port
    * - SS
-     - 220 to 337 ps
-     - 133 to 157 ps
-     - 266 to 489 ps
+     - 219 to 336 ps
+     - 131 to 154 ps
+     - 266 to 502 ps
    * - TT
-     - 163 to 254 ps
-     - 106 to 126 ps
-     - 196 to 358 ps
+     - 166 to 253 ps
+     - 103 to 123 ps
+     - 197 to 369 ps
    * - FF
-     - 132 to 210 ps
-     - 90 to 108 ps
-     - 156 to 285 ps
+     - 134 to 208 ps
+     - 88 to 105 ps
+     - 157 to 295 ps
 
-The views were built from the final database of the second pass, the pass of record, and every check passed. They have
-not yet been read into a parent level. The sessions took these times:
+The A0 views were built from the final database of the third pass, and the B0 views from the B0 ECO database
+(runs/eco_b0.rst). Every check passed on both. They have not yet been read into a parent level. The sessions took these
+times, each at 4 threads beside other runs:
 
 .. list-table::
    :header-rows: 1
 
    * - Session
      - Views
-     - Time
+     - A0
+     - B0
    * - abstract
-     - chennai_gre.lef (67 kB), chennai_gre.v (15 MB)
-     - 23 s
+     - chennai_gre.lef (86 kB), chennai_gre.v (15 MB)
+     - 17 s
+     - 32 s
    * - liberty ss
      - chennai_gre_ss.lib (307 kB)
-     - 94 s
+     - 60 s
+     - 104 s
    * - liberty tt
      - chennai_gre_tt.lib (306 kB)
-     - 99 s
+     - 63 s
+     - 90 s
    * - liberty ff
      - chennai_gre_ff.lib (306 kB)
-     - 99 s
+     - 65 s
+     - 83 s
    * - sdc func
-     - chennai_gre_func.sdc (157 kB)
-     - 88 s
+     - chennai_gre_func.sdc (153 and 156 kB)
+     - 45 s
+     - 49 s
    * - sdc shift
-     - chennai_gre_shift.sdc (157 kB)
-     - 80 s
+     - chennai_gre_shift.sdc (160 and 156 kB)
+     - 43 s
+     - 45 s
 
 The GDS (181 MB), the netlist with physical cells (49 MB) and the SPEF (196 MB) are copies of the final stage's files.
 

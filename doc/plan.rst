@@ -512,14 +512,20 @@ scan shift simulation reads the chains from the B0 netlist, and the integration 
 stores the flag's true value and takes its scan enable from the scan_en tree.
 
 No change takes the last cell of a type from a cluster, so that every type stays within 25 um of every core point
-after B0. A spare BUFx2 beside each of the four tapped layer_norm flops takes the comparator's load, since the taps
-would otherwise raise that flop's load from 8.5 to 15.9 fF and cost an A0 path about 50 ps at SS. The final gate sits in
-the cluster on the way to the capacity unit.
+after B0. The comparator takes rows 1, 2, 5 and 6 of cluster 28. The XOR2x1 of rows 3 and 4 are left, because the A0
+tie net runs through their A inputs. The final gate sits in the cluster on the way to the capacity unit. The
+comparator taps the layer_norm flops directly. The extracted B0 database shows no loss of setup slack on any A0 path,
+so the tap buffers that the design review proposed were not needed.
 
-Every ECO wire is routed on M2 to M7 and never on M1. A0's VIA12s carry M1 enclosures of their own, some of which lie
-partly outside the pin, so the ECO keeps the A0 VIA12 on every reused spare pin and cuts a tie only on M2 and above.
-Only the ECO nets are routed again. The kept nets are dont_touch, so the ECO clears that before its edits and sets it
-again after. The inputs that stay unused remain tied low.
+Every ECO wire is routed on M2 to M7 and never on M1. The changed nets are routed in a session of their own, in which
+every other net is a special net that keeps its A0 wiring as fixed shapes. The router then touches no other net and
+needs no access point on any other pin. In that session each cell on a changed net takes a copy of its master. A pin
+that carried an A0 VIA12 is reached on that via's M2 pad, and the via stays with its M1 pad. A pin without one keeps
+only the M1 where a whole new VIA12 pad fits. A pin that the router cannot reach so takes its whole shapes. If the
+route with these copies does not converge in four attempts, a last attempt routes with the kit's own masters, and
+the A0 pads that the router does not draw again are put back as M1 patches. A new VIA12 whose pad reaches past its
+pin then changes M1, and the layer XOR reports it. The kept nets are dont_touch, so the ECO clears that before its
+edits and sets it again after. The inputs that stay unused remain tied low.
 
 Proof and sign-off
 ~~~~~~~~~~~~~~~~~~

@@ -1038,6 +1038,14 @@ if {[dict size $via_paths]} {
   error "eco: kept A0 VIA12s on nets that were not routed: [dict keys $via_paths]"
 }
 
+# Repair the rules that the held session does not see
+# That router leaves corner spacing to the fixed special wiring unchecked, which left 15 corner-spacing violations on M2
+# and M3 against A0 nets. A route of the whole database keeps every wire that breaks no rule and reroutes the others.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set start [clock seconds]
+detailed_route -output_drc $report_dir/eco_b0_repair.drc.rpt -verbose 1
+puts "eco: repair route [expr {[clock seconds] - $start}] s"
+
 # Count nets without wires and router violations
 set unrouted {}
 foreach net [$block getNets] {
@@ -1049,8 +1057,8 @@ foreach net [$block getNets] {
   }
 }
 set violations 0
-if {[file exists $report_dir/eco_b0_route.drc.rpt]} {
-  set violations [llength [regexp -all -inline {violation type} [read [open $report_dir/eco_b0_route.drc.rpt]]]]
+if {[file exists $report_dir/eco_b0_repair.drc.rpt]} {
+  set violations [llength [regexp -all -inline {violation type} [read [open $report_dir/eco_b0_repair.drc.rpt]]]]
 }
 puts "eco: [llength $unrouted] unrouted nets, $violations router violations"
 if {[llength $unrouted]} {

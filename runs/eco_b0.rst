@@ -2,23 +2,21 @@ Revision B0 ECO on the routed A0 database
 =========================================
 
 The B0 changes of the Chennai-GRE plan, section B0 metal-only respin, are made by flow/eco_b0.tcl on a copy of the
-routed, filled A0 database. The second round described here ran on the database of the third pass (make signoff at
-commit 774e465). The patched RTL was resynthesized with the flow's own synth.tcl (18,510 um2 with the macros). Every
-OpenROAD run used at most 4 threads. The make targets come from eco/b0_eco.mk, with ``B0_BUILD`` set to a build
-folder of its own and ``B0_A0`` to the copy of the A0 folder.
-
-The B0 database of this round is not routed. The detailed route did not finish, for the reasons given under Routing
-and M1, so the checks below that need only the connectivity were run on a B0 database whose 33 changed nets are left
-without wires. The GDS XOR, signoff frozen, signoff routing and the B0 timing were not run on the third pass.
+routed, filled A0 database of the third pass (make signoff at commit 774e465). The run recorded here is the script of
+commit 7af7051 at 8 threads, in a build folder of its own, with the patched RTL resynthesized by the flow's own
+synth.tcl. It took 22 minutes, 12 of them in the route of the changed nets. The A0 database that `make gds` rebuilt
+from an empty folder at commit eb05990 has the same DEF and netlists as the third pass, byte for byte (SHA-256), so
+these figures hold for the A0 database of the release run too.
 
 The changes
 -----------
 
-The spares that each change uses are named in a settings block at the top of the script. The spare clusters are
-fixed at the floorplan, so the names hold in every A0 build of it, and the frozen table's exception names exactly the
-flop that the script uses. The script stops if a named spare is missing, is of another type, is not free, or is the
-last free cell of its type in its cluster, and it stops if the sticky flop is not clocked from clk_core through
-buffers alone.
+The spares that each change uses are named in a settings block at the top of the script, and the frozen table's
+exception names exactly the flop that the script uses. The script stops if a named spare is missing, is of another
+type, is not free, or is the last free cell of its type in its cluster, and it stops if the sticky flop is not clocked
+from clk_core through buffers alone. Before the edits it proves the A0 signals that it taps (active_s1's input, FIFO
+data bit 17, the core reset) from the Liberty functions, and after them it proves each new cone against the patched
+RTL over all of its inputs.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +25,7 @@ buffers alone.
      - Spares
      - Logic
    * - layer rule
-     - 12: comparator in rows 2 to 5 of cluster 28 (4 INVx1, 3 XOR2x1, 3 AO22x1, 1 NAND2x1), final gate
+     - 12: comparator in rows 1, 2, 5 and 6 of cluster 28 (4 INVx1, 3 XOR2x1, 3 AO22x1, 1 NAND2x1), final gate
        spare_40_0_AO22x1
      - a ripple comparator that forms ~(norm < noise) from the QN pins, ANDed with the layer active bit at the D pin
        of active_s1
@@ -36,16 +34,11 @@ buffers alone.
      - D = AOI22(core_rst, core_rst, ~saturation, ~sticky), and FIFO data bit 17 = AO22(A0 data, A0 data,
        ~second_pending, sticky)
 
-The sticky flop joins chain 3, which has 1,578 flops, ahead of u_result.layers_held[17]. It takes that flop's SI net
-and its SE net from the scan_en tree. The script traces the chain from its scan_in port and stops unless the chain
-has 1,578 flops.
+The XOR2x1 of rows 3 and 4, which the second round used, are left. The A0 tie net spare_28_low runs through their A
+inputs, and a trial that cut the tie net's wiring off the used spare inputs split it in four pieces.
 
 ::
 
-  eco: sticky flag cleared from reset net net21276 (14.6 um)
-  eco: sticky flop on leaf clknet_leaf_203_clk_core_regs, in chain 3 (1578 flops) from net _003980_ ahead of
-       u_result.layers_held\[17\]$_DFFE_PP_ (flop 969, 7.4 um, leaf clknet_leaf_200_clk_core_regs)
-  eco: spare_40_5_SDFHx1 renamed u_result.sticky_saturation$_SDFFE_PP0P_
   eco: B0 active_s1 input checked on 512 input combinations
   eco: B0 sticky flag input checked on 32 input combinations
   eco: B0 FIFO data bit 17 checked on 8 input combinations
@@ -53,76 +46,74 @@ has 1,578 flops.
 Routing and M1
 --------------
 
-A0 draws M1 in its routing only as the bottom pads of VIA12s (416,057 of them, no M1 wire or patch). The 33 nets
-whose pins change carry 385 of these pads, and 99 of the 371 on the second pass reach past the end of their pin. The
-script records those pads before it removes the nets' wires. After routing, each A0 pad that reaches past its pin and
-that the router did not draw again is put back as an M1 patch on the net that now holds the pin, so that M1 is the
-A0 geometry. A whole VIA12 cannot be put back, because its M2 pad alone (0.028 by 0.018 um, 0.000504 um2) is below the
-M2 minimum area of 0.000666 um2. The A0 VIA12 of a reused spare input also cannot stay on the new net, because the
-router keeps any net that has a wire exactly as it is and routes only nets without one. The tie nets are therefore
-routed again, and their M1 is kept by the patches.
+The 33 nets whose pins change (16 new nets, the tapped nets, the two spare tie nets and the nets that lose a sink)
+lose their wires and are routed in a second OpenROAD session (flow/eco_route_b0.tcl). scripts/eco_def.py writes that
+session's DEF, in which every other net is a special net with its A0 wiring as fixed shapes (128,751 nets, 2,408,428
+shapes). The router then routes the 33 nets alone and asks no access point of any other pin. The first round's route
+of the whole database, the second round's M1 obstructions and the router's via-in-pin option on the whole database
+(DRT-1231 on untouched pins) are no longer used. The routed wires come back into the database by a wire encoder,
+since read_def -incremental leaves routing out. The spliced routing was compared with the routed DEF net by net, and
+all 33 nets are identical.
 
-This was checked without routing on the second pass. With every changed net left unrouted and only the 99 patches
-added, the GDS XOR reads 0 on M1 and on every front-end layer (2,497,549 M1 shapes in A0, 2,497,277 in B0).
+To keep M1, each cell on a changed net takes a copy of its master in that session. A pin with an A0 VIA12 is reached
+on the via's M2 pad, and the via stays. A pad off the M3 tracks keeps the A0 M2 wire to the nearest track, since the
+router finds no access point on the pad alone (77 pins failed so before that). A pin without an A0 VIA12 keeps only
+the M1 where a whole new pad fits. Where the router finds no access point or no access pattern, the pin goes to the
+next, freer form. On this database the four attempts with master copies went as follows:
 
-New VIA12s must also keep their pads inside the pins. The router's via-in-pin option on M1 stopped the first run of
-the third pass at its 0th iteration, on pins of 201 nets that the ECO does not touch:
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Pins reached on A0 vias, own M2, new via inside, whole shapes
+     - Result
+   * - 1
+     - 344, 93, 57, 0
+     - no access point on 8 spare inputs (DRT-0073)
+   * - 2
+     - 338, 93, 63, 0
+     - no access point on 4 pins
+   * - 3
+     - 338, 93, 59, 4
+     - no access pattern for 40 cells (DRT-0085)
+   * - 4
+     - 293, 72, 19, 110
+     - routed, with 1 short on M2 between b0_noise_0 and net21737 at (46.94, 97.34) that the router's iterations left
+
+In attempt 4 the router put b0_noise_0's new VIA12 on spare_28_5_NAND2x1/B under net21737's fixed M2 wire. The last
+attempt routes with the kit's own masters and via-in-pin on M1. It routed clean (0 unrouted nets, 0 violations), 177
+A0 pads were drawn again in place and 69 were put back as M1 patches, and 18 new pads reach past their pins:
 
 ::
 
-  [ERROR DRT-1231] Pin _143927_/Y does not have access point
-  [ERROR DRT-1231] Pin _154714_/A does not have access point
+  eco: route of the changed nets 742 s
+  eco: 0 unrouted nets, 0 router violations
+  eco: M1 pads: 385 in A0, 399 after routing, 177 drawn again in place, 69 put back as patches, 18 new ones past their pins
 
-The script now places thin M1 obstructions around each routed pin, inside its own cell (4,490 around 494 pins), and
-removes them after routing. The router then avoids pads that reach past a pin where it can, but it could not clear
-every marker against the obstructions. The violation counts of iterations 0 to 19 were 619, 234, 374, 174, 171, 150,
-144, 114, 114, 73, 73, 66, 66, 66, 66, 66, 60, 59, 59 and 59, all but a few of them on M1 against the obstructions.
-At about 1.2 minutes an iteration the router would have run its 64 iterations for about another 55 minutes, and the
-run was stopped at iteration 20 (20.2 GB). The pins that keep markers have no access point inside the pin that the
-router can reach, so their new pads will change M1 unless they are placed by script.
+Those 18 pads are the whole M1 difference that the GDS XOR finds. B0 therefore misses the metal-only rule on M1 by
+18 slivers of 0.018 by 0.011 um (0.0036 um2 in all), and signoff/pending lists it.
 
-Results
--------
+Checks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - First round (second pass)
-     - This round (third pass, connectivity only)
+     - Result
    * - count_eco_gates.py
-     - pass: 12 and 4 gates
-     - pass: 12 and 4 gates, 602,528 components keep master and place, 10 A0 cell inputs moved
-   * - floorplan check (b0-floorplan)
-     - not run
-     - pass: clk_core chains 1,578 1,578 1,579 1,579 1,579 1,578 1,579, 11,291 scan flops in chains
-   * - scan_shift.py on the B0 netlist
-     - pass, chain 4 at 1,580 flops
-     - pass: 8 chains, chain 3 now 1,579 flops and inverting, 0 mismatches from 3 starts
-   * - check_spares.tcl without the used spares
-     - pass: 3.22%, 24.5 um
-     - pass: 3.21% of cell area, farthest core point 24.5 um (SDFHx1)
+     - pass: 12 and 4 gates, all spares at their A0 places, 602,528 components keep master and place, 10 A0 cell
+       inputs moved
    * - xor_gds.py
-     - fail: 77 differences on M1
-     - not run (not routed); 0 on the unrouted second-pass check above
-   * - signoff equiv, frozen, routing, placement, grid
-     - equiv and routing pass, frozen fails layer/M1 (32 changes)
-     - not run
+     - fail: M1 18 differences (0.0036 um2); well, fin, gate, gcut, active, nselect, pselect, LIG, LISD and V0 0
+   * - scan_shift.py on the B0 netlist
+     - pass: 8 chains, chain 3 now 1,579 flops and inverting, 0 mismatches from three starts
+   * - floorplan check (check-floorplan on the B0 database)
+     - pass: clk_core chains of 1,578 and 1,579 flops
+   * - check_spares.tcl without the used spares
+     - pass: farthest core point 24.5 um (SDFHx1), every type within 25 um
+   * - timing in the ECO session (OpenRCX, SS and FF)
+     - func setup +9.8 ps at SS, as in A0; hold +4.5 ps at FF, +22.1 ps at every SRAM input; the changed endpoints
+       have +109.5 ps of setup and +15.3 ps of hold at least
 
-The frozen check's layer/M1 item compares the wiring objects on M1 net by net (the help gives the layers as wires,
-vias and fill on them). In the first round it failed on new VIA12s alone, for example ``_000101_ (VIA12 new at 47.601
-96.435)``, whatever their M1 geometry. The M1 patches of this round are new M1 wiring on the nets that now hold the
-pins, so this item will fail for any ECO that connects a new pin on this kit even when the M1 geometry is unchanged.
-The GDS XOR is what judges M1.
-
-The script's own checks were each seen to fail on a bad input: a chain register in the 1,579-flop chain 4
-(``result_valid is flop 613 of chain 4, which has 1579 flops, not 1578``), one spare named twice (``spare
-spare_28_2_INVx1 for layer_rule equal_2 is not free``), a database whose cluster 40 had one free INVx1 left (``is
-the last free INVx1 of cluster 40``), and a VIA12 placed at the end of a pin (``1 new M1 pads reach past their
-pins``).
-
-What was not run
-----------------
-
-The routed B0 database, its GDS, the XOR, the B0 timing and every signoff group were not produced in this round. The
-B0 vectors were not run on a B0 netlist. The tap buffers of the design review's case B2 are not in the script.
+The whole B0 sign-off is recorded in runs/signoff_b0.rst.
