@@ -14,3 +14,18 @@ chennai_gre,setup_slack_ns,0.009823
 chennai_gre,synth_cells,120686
 chennai_gre,timed_endpoints,47314
 chennai_gre,wire_length_um,672286
+chennai_gre-b0,bench_group_cycles,341
+chennai_gre-b0,bench_group_latency,405
+chennai_gre-b0,cell_area_um2,17055.7
+chennai_gre-b0,core_area_um2,35739.1
+chennai_gre-b0,die_area_um2,37490.3
+chennai_gre-b0,excepted_endpoints,2054
+chennai_gre-b0,exceptions,10
+chennai_gre-b0,hold_slack_ns,0.004487
+chennai_gre-b0,max_delays_ns,1.176
+chennai_gre-b0,period_ns,1.176
+chennai_gre-b0,power_mw,92.5717
+chennai_gre-b0,setup_slack_ns,0.009824
+chennai_gre-b0,synth_cells,118299
+chennai_gre-b0,timed_endpoints,47318
+chennai_gre-b0,wire_length_um,672661
