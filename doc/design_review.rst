@@ -116,7 +116,7 @@ B0 ECO plan
 
 The B0 section of the plan was read against the requirements by an engineer who had no part in it, with figures taken
 from the routed A0 database of the first full pass. The cases below are what that reading found and how the plan
-changed. Where the covering run has not been made yet, the row says so.
+changed, with the run that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +134,7 @@ changed. Where the covering run has not been made yet, the row says so.
      - moderate
      - No change takes the last cell of a type from a cluster. The B0 run measures coverage with the used spares left
        out.
-     - not run yet: spare check on the B0 database with the used spares excluded
+     - check_spares.tcl on the B0 database without the 16 used spares: every type within 24.5 um (runs/eco_b0.rst)
    * - B2
      - The comparator's four taps on layer_norm[35:32] raise that flop's load from 8.5 to 15.9 fF and its slew from 114
        to 201 ps. An A0 path from layer_norm[35] to nonzero_s1 drops from +67.3 to +14.0 ps (placement parasitics, SS).
@@ -142,7 +142,8 @@ changed. Where the covering run has not been made yet, the row says so.
      - moderate
      - A spare BUFx2 beside each tapped flop takes the comparator's load, and the final gate sits in the cluster on
        the way to the capacity unit. Setup and hold are read at SS and FF on the extracted B0 database.
-     - not run yet: B0 timing in every mode and corner
+     - B0 sign-off: setup +9.8 ps at SS and hold +4.5 ps at FF, as in A0, so the tap buffers were not used; the
+       changed endpoints have +109 ps of setup (runs/signoff_b0.rst)
    * - B3
      - The chain that the plan named (chain 4, 1,579 flops) grows to 1,580, two more than the shortest chains, and the
        floorplan check allows a spread of one. Its polarity also changes.
@@ -150,7 +151,7 @@ changed. Where the covering run has not been made yet, the row says so.
      - The new flop joins a 1,578-flop chain instead, chain 3 beside u_result.layers_held[17], about 6 um from the
        spare cluster that holds it. Every chain then has 1,578 or 1,579 flops. The interface and the integration notes
        give B0's chain lengths and polarities.
-     - not run yet: floorplan check and scan shift simulation on the B0 netlist
+     - floorplan check and scan shift simulation on the B0 netlist: chains of 1,578 and 1,579, 0 mismatches
    * - B4
      - A0 has no signal wire on M1, but each of its VIA12s carries its own M1 enclosure, and on 166 of the 476 tied spare
        inputs in the four clusters that enclosure lies partly outside the pin. Cutting a tie back or reaching a pin at
@@ -159,13 +160,14 @@ changed. Where the covering run has not been made yet, the row says so.
      - The ECO keeps the A0 VIA12 on every reused spare pin and cuts ties only on M2 and above, routes only the ECO nets
        with every other net left as it is, and the XOR reports layer M1 by itself. The kept nets (rsqrt_saturation,
        layer_active) are dont_touch, so the ECO clears that before the edit and sets it again after.
-     - not run yet: GDS layer XOR of A0 and B0
+     - GDS layer XOR: every front-end layer 0, M1 18 differences from new VIA12 pads, which stay open
+       (runs/eco_b0.rst)
    * - B5
      - A gate count over 30.
      - none
      - Mapped onto the spare types alone, the comparator takes 15 or 16 cells and the sticky flag one SDFHx1 and three
        gates. With the four tap buffers of B2 the larger change has 20.
-     - not run yet: gate count script on the B0 netlist
+     - count_eco_gates.py on the B0 netlist: 12 and 4 gates
    * - B6
      - Renaming the spare flop to the register name that synthesis gives it looks to the frozen check like a removed
        cell and a new one. The cheapest sticky flop stores the inverted flag.
@@ -173,7 +175,7 @@ changed. Where the covering run has not been made yet, the row says so.
      - The frozen table lists exactly that one spare flop under except, with its reason. The flop stores the flag's true
        value, and its scan enable comes from the scan_en tree. Scan wiring is checked by the scan shift simulation on
        the B0 netlist, since the frozen check cannot keep the netlist.
-     - not run yet: signoff frozen and equiv in the B0 configuration
+     - B0 sign-off: equiv passes, frozen passes every kept item and excepts only that flop; its M1 item is open
    * - B7
      - The interface said that a repeated user always leaves a zero residual and a saturated root. In 300 random groups
        with a repeated user, only 72 saturated, because rounding leaves a residue. It also said that nothing at the
@@ -181,4 +183,4 @@ changed. Where the covering run has not been made yet, the row says so.
      - moderate
      - The interface now says that a layer saturates only when its downdated norm clamps to zero, and gives B0's chain
        lengths. The B0 bench drives saturation with an all-zero channel.
-     - model run of the 300 groups; B0 bench, not written yet
+     - model run of the 300 groups; the B0 bench's sticky runs, which pass on the patched RTL and the B0 netlists

@@ -453,8 +453,8 @@ delay. They come from the A0 views of the third pass, and the B0 views give the 
      - 88 to 105 ps
      - 157 to 295 ps
 
-The A0 views were built from the final database of the third pass, and the B0 views from the B0 ECO database
-(runs/eco_b0.rst). Every check passed on both. They have not yet been read into a parent level. The sessions took these
+The A0 views were built from the final database of the third pass, and the B0 views from the B0 ECO database of
+commit 3f92160 with its repair route (runs/eco_b0.rst). Every check passed on both. They have not yet been read into a parent level. The sessions took these
 times, each at 4 threads beside other runs:
 
 .. list-table::
@@ -467,27 +467,27 @@ times, each at 4 threads beside other runs:
    * - abstract
      - chennai_gre.lef (86 kB), chennai_gre.v (15 MB)
      - 17 s
-     - 32 s
+     - 28 s
    * - liberty ss
      - chennai_gre_ss.lib (307 kB)
      - 60 s
-     - 104 s
+     - 123 s
    * - liberty tt
      - chennai_gre_tt.lib (306 kB)
      - 63 s
-     - 90 s
+     - 120 s
    * - liberty ff
      - chennai_gre_ff.lib (306 kB)
      - 65 s
-     - 83 s
+     - 114 s
    * - sdc func
      - chennai_gre_func.sdc (153 and 156 kB)
      - 45 s
-     - 49 s
+     - 89 s
    * - sdc shift
      - chennai_gre_shift.sdc (160 and 156 kB)
      - 43 s
-     - 45 s
+     - 70 s
 
 The GDS (181 MB), the netlist with physical cells (49 MB) and the SPEF (196 MB) are copies of the final stage's files.
 

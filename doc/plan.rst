@@ -556,8 +556,9 @@ one added. The design review's B0 cases give the figures behind these rules.
 What has been run
 ~~~~~~~~~~~~~~~~~
 
-The patch applies to a copy of rtl/ and lints with no warning beyond those of the frozen RTL. The twelve runs of the
-testbench pass on the patched RTL with the B0 vectors of every A0 case and with the two B0 cases (layer rule and sticky
-flag), using a copy of the testbench that leaves the free sticky bits uncompared. The A0 RTL fails the B0 vectors, as
-do a patched RTL without the comparator and one that drops equal top bits. The ECO script, the equivalence proof, the
-GDS XOR and the B0 sign-off have not been run.
+The patch applies to a copy of rtl/ and lints with no warning beyond those of the frozen RTL. The twelve runs of the B0
+testbench pass on the patched RTL and on the B0 netlists, with the B0 vectors of every A0 case and with the two B0
+cases, using a copy of the testbench that leaves the free sticky bits uncompared. The A0 RTL fails the B0 vectors, as do
+a patched RTL without the comparator and one that drops equal top bits. The ECO stage ran on the third pass's database
+(runs/eco_b0.rst), and the B0 sign-off gave SIGNOFF OPEN with 28 checks passing and the frozen check open on M1
+(runs/signoff_b0.rst).

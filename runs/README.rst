@@ -168,3 +168,23 @@ macros. A dash means that the stage does not give the figure.
      - 0 judged
      - 17,056
      - closure.rst
+   * - B0 ECO, third round, on the third pass's database
+     - 3f92160
+     - ECO with repair route, B0 checks, whole B0 sign-off, SIGNOFF OPEN (frozen M1)
+     - +9.8 (func)
+     - 0
+     - +4.5
+     - -
+     - 0 judged
+     - 17,056
+     - eco_b0.rst, signoff_b0.rst
+   * - release run, A0 from an empty folder, then make signoff
+     - eb05990, then 3f92160
+     - A0 SIGNOFF PASS; B0 targets of make signoff
+     - +9.8 (func)
+     - 0
+     - +4.5
+     - 0
+     - 0 judged
+     - 17,056
+     - release.rst

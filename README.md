@@ -12,21 +12,29 @@ macros.
 The routed A0 block of the third pass (runs/closure.rst): the twelve SRAM macros outlined and named, standard cells
 and M2 to M4 drawn, supply straps left out. `make picture-final` draws it from the final GDS.
 
-Revision A0 is signed off: SIGNOFF PASS, with every project check of `make check-final` passing. The pass of record is the third pass: `make signoff` from an empty build folder in a
-clean clone of commit 774e465, at 8 threads, through every stage to GDS, `make check-final` and the whole signoff run.
-Static IR drop, open after the first full pass, is closed by a denser grid (1.85% on VSS). The final report then gave
-the SRAM inputs 20 ps too little hold, because of the flow's own margin, and commit f03634b corrected the report. The
-final stage and the own checks were rerun on the same routed database at commit 3b3bc3a, and the whole signoff run
-with --record gave SIGNOFF PASS (27 checks passed, 7 not applicable) and wrote runs/signoff.csv. Then `make signoff`
-at commit 7beacd8 in the same clone, with every stage up to date by content, passed its own checks and gave SIGNOFF
-PASS with 28 checks passing, the run record among them (17 of 17 figures within 2% of runs/signoff.csv). Revision B0, the metal-only respin, is not signed off: its ECO
-proves equivalent and routes clean, but M1 does not match A0 yet (runs/eco_b0.rst). The cell count is 2.4 times the
-requirements' estimate of 50,000. The architecture corrects the planned size to the first synthesis's count.
+## Status
+
+Release 1.0 is not made. Revision A0 is signed off: SIGNOFF PASS with every project check of `make check-final`
+passing. Revision B0, the metal-only respin, is built by `make signoff` from the routed A0 database and passes every
+sign-off check but one: 18 new VIA12 pads reach past their pins, so M1 differs from A0 in 18 slivers of 0.018 by
+0.011 um, and signoff's frozen check stays open on M1 (signoff/pending). The GDS XOR finds every front-end layer equal.
+The figures of this README come from these runs:
+
+* Run 3, the third pass (runs/closure.rst): `make signoff` from an empty build folder in a clean clone of commit
+  774e465, at 8 threads, with the final report of commit f03634b.
+* Run 4, the release run (runs/release.rst): a clean clone of commit eb05990, whose `make gds` from an empty build
+  folder gave the third pass's layout byte for byte (DEF and netlists equal by SHA-256), then `make signoff` at commit
+  3f92160 in the same clone, with every A0 stage up to date by content.
+* Run B0 (runs/eco_b0.rst, runs/signoff_b0.rst): the B0 ECO stage of commit 3f92160 on the third pass's database at
+  8 threads, its own checks and `signoff run signoff/chennai_gre_b0.toml --record`.
+
+The cell count is 2.4 times the requirements' estimate of 50,000. The architecture corrects the planned size to the
+first synthesis's count.
 
 ## Targets and measured results
 
-Run 3 is the third pass (runs/closure.rst, runs/ir_closure.rst), on the layout of commit 774e465 with the final report of
-commit f03634b. Run 2 is the second pass of the first full pass (runs/first_pass.rst, commit b12d8fe).
+Runs 3, 4 and B0 are those of the status above. Run 2 is the second pass of the first full pass (runs/first_pass.rst,
+commit b12d8fe). The A0 rows of runs 3 and 4 are the same layout.
 
 | Target | Required | Measured | Commit, run | Status |
 |---|---|---|---|---|
@@ -52,9 +60,15 @@ commit f03634b. Run 2 is the second pass of the first full pass (runs/first_pass
 | power | estimate | 92.6 mW at TT on the workload, 61.3 mW of it in the macros (typical-only views, an estimate) | 774e465, run 3 | - |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 | 3b3bc3a, run 3 | met |
 | coverage | 90% of lines and branches | 99.1% of lines, 98.9% of branches | 3b3bc3a, run 3 | met |
-| sign-off, A0 | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, record included; lock, frozen, antenna, rebuilt, levels and faults not applicable | 7beacd8, run 3 | met |
-| B0 metal-only respin | SIGNOFF PASS, XOR 0 on front-end layers and M1 | ECO equivalent, routed clean, 12 and 4 gates; XOR 77 M1 differences on run 2's database | 313c435, runs/eco_b0.rst | open |
-
+| sign-off, A0 | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, record 17 of 17; lock, frozen, antenna, rebuilt, levels and faults not applicable | 3f92160, run 4 (also 7beacd8, run 3) | met |
+| B0 changes | each at most 30 gates, spares only | 12 and 4 gates, all A0 spares at their A0 places; 602,528 components keep master and place | 3f92160, run B0 | met |
+| B0 front-end layers | GDS XOR 0 | 0 on well, fin, gate, gcut, active, nselect, pselect, LIG, LISD and V0 | 3f92160, run B0 | met |
+| B0 M1 | GDS XOR 0 | 18 differences, new VIA12 pads 0.011 um past their pins (0.0036 um2 in all) | 3f92160, run B0 | open |
+| B0 scan | every chain shifts at its new length | chain 3 at 1,579 flops, chains 1,578 or 1,579 and 241; 0 mismatches | 3f92160, run B0 | met |
+| B0 spares | every type within 25 um with the used spares out | 24.5 um (SDFHx1) | 3f92160, run B0 | met |
+| B0 timing | setup and hold >= 0 in every mode and corner | func setup +9.8 ps SS, hold +4.5 ps FF, shift setup +415 ps; the changed endpoints +109 ps setup, +15.3 ps hold | 3f92160, run B0 | met |
+| sign-off, B0 | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, equiv, drc and routing among them; frozen open on layer/M1 | 3f92160, run B0 | open |
+| hand-off views | GDS, LEF, Liberty SS/TT/FF, netlists, SPEF, SDC for A0 and B0 | built for both, every read-back check passing | 3f92160, `make views` | met |
 ## RTL freeze
 
 The RTL is frozen at commit 4a8e456 with LANES = 4: 120,698 synthesized cells (18,759 um2 with the macros) and 11,298
@@ -101,19 +115,29 @@ synthesis (`make check-b0-hooks`). On a clean clone of commit 7beacd8 with an em
 27 minutes, with a detailed route and a whole signoff run beside it on this machine.
 
 `make signoff` builds every stage from synthesis to GDS, runs the project's own checks (`make check-final`: floorplan,
-pins and chains, spare coverage, SLVT share, scan shift through every chain of the final netlist, and the four-state
-reset simulation, and hold at every SRAM input), and then the whole `signoff run signoff/chennai_gre.toml`. From an empty
-build folder it took 145 minutes at 8 threads in the third pass, beside other runs: synthesis 7, floorplan 0.3,
-placement 39, clock tree 10, global route 26, detailed route 34, final stage and GDS 3, own checks and signoff 25. The
-stages are also targets of their own: `make synth`, `floorplan`, `place`, `cts`, `groute`, `droute`, `final` and
-`gds`. `make picture-final` draws the routed design, and `make views` writes the hand-off views of the integration
-notes.
+pins and chains, spare coverage, SLVT share, scan shift through every chain of the final netlist, the four-state reset
+simulation, and hold at every SRAM input), and the whole `signoff run signoff/chennai_gre.toml`. It then makes B0 from
+the routed A0 database and signs it off (`make b0-signoff`): the patched RTL copy and its resynthesis, the ECO stage,
+the B0 GDS, the B0 checks (`make b0-checks`: gate count, GDS layer XOR, scan shift, floorplan and chains, spare
+coverage without the used spares) and `signoff run signoff/chennai_gre_b0.toml`. Every stage follows its inputs by
+content. From an empty build folder, A0 took 97 minutes to GDS in the release run (synthesis 7, placement 21, clock
+tree 6, global route 22, detailed route 37, final and GDS 4) and its checks and sign-off about 30 more. The B0 ECO
+takes 24 minutes at 8 threads (12 in the route of the changed nets, 11 in the repair route) and the B0 sign-off 30. The
+stages are also targets of their own: `make synth`, `floorplan`, `place`, `cts`, `groute`, `droute`, `final`, `gds`,
+`b0-eco` and `b0-gds`. `make picture-final` draws the routed design, and `make views` writes the hand-off views of the
+integration notes (with VIEWS_INPUT and VIEWS_DIR for B0).
 
 ## Open items and known weaknesses
 
-* B0 is not signed off. Its ECO on the second pass's database proved equivalent and routed clean, but the layer XOR
-  found 77 M1 differences and signoff's frozen check failed its M1 item. The B0 bench, B0 timing and the B0 sign-off
-  have not been run, and the ECO has not been run on the third pass's database.
+* B0 is not signed off. M1 differs from A0 in 18 new VIA12 pads that reach 0.011 um past their pins. The routes that
+  keep every A0 VIA12 (master copies of the cells on the changed nets, reached only on A0 vias or inside pins) end at
+  one M2 short on this database, and the ECO falls back to the kit's masters (runs/eco_b0.rst). Earlier attempts were
+  a route of the whole database (77 differences), M1 obstructions around the pins (did not converge) and the router's
+  via-in-pin option on the whole database (DRT-1231 on untouched pins).
+* signoff's frozen check counts every new VIA12 as an M1 change, also where its pad lies inside the pin, so its M1 item
+  stays open for any spare-cell ECO on this kit. The GDS layer XOR (scripts/xor_gds.py) judges the M1 geometry.
+* The release run's B0 sign-off (commit 3f92160) had no B0 rows in runs/signoff.csv, which commit 409d2a7 added, so
+  its record item could not pass there.
 * Two mutant survivors, 13 (a reset value that the list start always loads first) and 91 (a clock-gate enable that
   only saves power), are argued equivalent in runs/bench_weaknesses.rst, not caught. The bench sees only ports, so
   neither a gated-clock nor a written-before-read assertion can stand in it.
