@@ -3,8 +3,9 @@ Revision B0 ECO on the routed A0 database
 
 The B0 changes of the Chennai-GRE plan, section B0 metal-only respin, are made by flow/eco_b0.tcl on a copy of the
 routed, filled A0 database of the third pass (make signoff at commit 774e465). The run recorded here is the script of
-commit 7af7051 at 8 threads, in a build folder of its own, with the patched RTL resynthesized by the flow's own
-synth.tcl. It took 22 minutes, 12 of them in the route of the changed nets. The A0 database that `make gds` rebuilt
+commit 3f92160 at 8 threads, in a build folder of its own, with the patched RTL resynthesized by the flow's own
+synth.tcl. It took 24 minutes: 10 in the route of the changed nets and 11 in the repair route. An earlier run of commit
+7af7051, without the repair route, gave the same route attempts and M1 figures. The A0 database that `make gds` rebuilt
 from an empty folder at commit eb05990 has the same DEF and netlists as the third pass, byte for byte (SHA-256), so
 these figures hold for the A0 database of the release run too.
 
@@ -89,6 +90,16 @@ A0 pads were drawn again in place and 69 were put back as M1 patches, and 18 new
   eco: route of the changed nets 742 s
   eco: 0 unrouted nets, 0 router violations
   eco: M1 pads: 385 in A0, 399 after routing, 177 drawn again in place, 69 put back as patches, 18 new ones past their pins
+
+The sign-off of that database then found 15 corner-spacing violations on M2 and M3 between the rerouted nets and A0
+nets, which the held session does not check against special wiring (runs/signoff_b0.rst). A detailed route of the
+whole database follows the splice and repairs them. It rerouted 11 A0 nets more and ended with 0 violations, and it
+added no M1 difference:
+
+::
+
+  eco: repair route 632 s
+  eco: 0 unrouted nets, 0 router violations
 
 Those 18 pads are the whole M1 difference that the GDS XOR finds. B0 therefore misses the metal-only rule on M1 by
 18 slivers of 0.018 by 0.011 um (0.0036 um2 in all), and signoff/pending lists it.

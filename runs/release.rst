@@ -25,11 +25,14 @@ was run in the same clone on the same build (see the verdicts below).
 B0
 --
 
-The same `make signoff` went on to the B0 targets: the patched RTL copy, its resynthesis, the ECO stage and its repair
-route, the B0 GDS, the B0 checks and the B0 sign-off. Its figures are in the table below as far as the run had reached
-when this record was written. The B0 figures of the README come from the same ECO stage run on the third pass's
-database in a build folder of its own (runs/eco_b0.rst, runs/signoff_b0.rst). At commit 3f92160, runs/signoff.csv had
-no B0 rows yet, so the release run's B0 record item cannot pass; commit 409d2a7 adds them.
+The same `make signoff` went on to the B0 targets. The patched RTL copy and its resynthesis were built. The ECO stage
+then repeated the route attempts of runs/eco_b0.rst message for message, and its last route took 717 s. The kernel
+then ended the session for lack of memory at the start of the repair route, while two sign-off runs and the views ran
+beside it. The run then stopped with `make signoff: A0 passed, B0 did not pass`. The B0 GDS, checks and sign-off
+were therefore not run in this clone. The B0 figures of the README come from the same ECO stage of commit 3f92160 on
+the third pass's database (identical to this clone's A0) in a build folder of its own (runs/eco_b0.rst,
+runs/signoff_b0.rst). At commit 3f92160, runs/signoff.csv had no B0 rows yet, so the release run's B0 record item
+could not have passed there either. Commit 409d2a7 adds them.
 
 Verdicts
 --------
@@ -42,12 +45,13 @@ Verdicts
    * - A0, `make signoff` at 3f92160 (release clone)
      - SIGNOFF PASS, 28 passed, own checks passed
    * - A0, ``signoff run --release`` (release clone)
-     - RELEASE_A0
+     - SIGNOFF PASS with the release bars: 28 passed, record 17 of 17
    * - B0, ``signoff run --record`` (ECO of 3f92160 on the third pass's database)
      - SIGNOFF OPEN, 28 passed, frozen open on layer/M1
    * - B0, ``signoff run --release`` (same database)
-     - RELEASE_B0
+     - SIGNOFF FAIL: 29 passed, frozen failed on layer/M1 (the release bars allow no open item)
    * - B0, `make signoff` at 3f92160 (release clone)
-     - RELEASE_CLONE_B0
+     - not reached: the ECO session was ended by the kernel for lack of memory in the repair route
 
+CI (.ci/run on a clean clone of commit 3f92160 with an empty HOME) passed 6 of 6 steps in 36 minutes beside these runs.
 Release 1.0 is not made, because B0 keeps the M1 item open.

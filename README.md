@@ -24,7 +24,9 @@ The figures of this README come from these runs:
   774e465, at 8 threads, with the final report of commit f03634b.
 * Run 4, the release run (runs/release.rst): a clean clone of commit eb05990, whose `make gds` from an empty build
   folder gave the third pass's layout byte for byte (DEF and netlists equal by SHA-256), then `make signoff` at commit
-  3f92160 in the same clone, with every A0 stage up to date by content.
+  3f92160 in the same clone, with every A0 stage up to date by content. A0 gave SIGNOFF PASS, and also with
+  `--release`. Its B0 part stopped in the ECO's repair route, which the kernel ended for lack of memory beside other
+  runs.
 * Run B0 (runs/eco_b0.rst, runs/signoff_b0.rst): the B0 ECO stage of commit 3f92160 on the third pass's database at
   8 threads, its own checks and `signoff run signoff/chennai_gre_b0.toml --record`.
 
@@ -111,8 +113,8 @@ read where it lies, in `$FLOW_HOME/platforms/asap7`.
 (`make ci-flow`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the floorplan and scan check, the spare coverage and SLVT share checks and the scan shift
 simulation on that placement, `signoff run --early` on the placed database, and the check that the B0 hooks survive
-synthesis (`make check-b0-hooks`). On a clean clone of commit 7beacd8 with an empty HOME it passed 6 of 6 steps in
-27 minutes, with a detailed route and a whole signoff run beside it on this machine.
+synthesis (`make check-b0-hooks`). On a clean clone of commit 3f92160 with an empty HOME it passed 6 of 6 steps in
+36 minutes, with sign-off runs and a B0 ECO beside it on this machine.
 
 `make signoff` builds every stage from synthesis to GDS, runs the project's own checks (`make check-final`: floorplan,
 pins and chains, spare coverage, SLVT share, scan shift through every chain of the final netlist, the four-state reset
@@ -136,8 +138,9 @@ integration notes (with VIEWS_INPUT and VIEWS_DIR for B0).
   via-in-pin option on the whole database (DRT-1231 on untouched pins).
 * signoff's frozen check counts every new VIA12 as an M1 change, also where its pad lies inside the pin, so its M1 item
   stays open for any spare-cell ECO on this kit. The GDS layer XOR (scripts/xor_gds.py) judges the M1 geometry.
-* The release run's B0 sign-off (commit 3f92160) had no B0 rows in runs/signoff.csv, which commit 409d2a7 added, so
-  its record item could not pass there.
+* No single `make signoff` has built and signed off both revisions yet. The release run's B0 part was ended in the
+  ECO's repair route for lack of memory, with other runs beside it, and at its commit runs/signoff.csv had no B0 rows
+  (commit 409d2a7 adds them). The repair route needs about 20 GB, so run it alone.
 * Two mutant survivors, 13 (a reset value that the list start always loads first) and 91 (a clock-gate enable that
   only saves power), are argued equivalent in runs/bench_weaknesses.rst, not caught. The bench sees only ports, so
   neither a gated-clock nor a written-before-read assertion can stand in it.
