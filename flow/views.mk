@@ -7,7 +7,7 @@ VIEWS_FINAL := $(basename $(VIEWS_INPUT))
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODES := func shift
-VIEWS_SCRIPTS := flow/views.tcl flow/settings.tcl flow/libraries.tcl $(SDC)
+VIEWS_SCRIPTS := flow/views.tcl flow/views_boundary.tcl flow/settings.tcl flow/libraries.tcl $(SDC)
 VIEWS_OPENROAD := openroad -exit -no_init -threads $(VIEWS_THREADS)
 VIEWS_LINES := "^(ok|FAIL) |^views: .* took"
 VIEWS_FAILURE := "^(ok|FAIL) |^views: .* took|^\[ERROR|^Error"
@@ -16,7 +16,7 @@ VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v .pg.v .spef) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 
-.PHONY: views views-check
+.PHONY: views views-check views-parent
 
 # Run one OpenROAD session at a time
 .NOTPARALLEL: views
@@ -79,5 +79,26 @@ views-check:
 	    $(VIEWS_OPENROAD) -log $$log flow/views.tcl > /dev/null; result=$$?; \
 	  grep -E $(VIEWS_FAILURE) $$log; \
 	  if [ $$result -ne 0 ]; then echo "views: $$view failed, openroad exited with $$result"; status=1; fi; \
+	done; \
+	exit $$status
+
+# Read each corner's timing model into a parent that holds the block once, one OpenSTA session a corner, and compare
+# its boundary slack with the flat block's, measured in an OpenROAD session of that corner alone
+views-parent:
+	@mkdir -p $(VIEWS_WORK)
+	python3 scripts/parent_netlist.py $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_WORK)/parent.v
+	@status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+	  echo "=== boundary $$corner"; \
+	  GRE_VIEW=boundary GRE_CORNER=$$corner GRE_INPUT=$(VIEWS_INPUT) GRE_VIEWS=$(VIEWS_DIR) \
+	    $(VIEWS_OPENROAD) -log $(VIEWS_WORK)/boundary_$$corner.log flow/views.tcl > /dev/null; result=$$?; \
+	  grep -E $(VIEWS_FAILURE)"|^     clk_" $(VIEWS_WORK)/boundary_$$corner.log; \
+	  if [ $$result -ne 0 ]; then echo "views-parent: flat boundary at $$corner failed (exit $$result)"; status=1; continue; fi; \
+	  log=$(VIEWS_WORK)/parent_$$corner.log; \
+	  echo "=== parent $$corner"; \
+	  GRE_VIEWS=$(VIEWS_DIR) GRE_CORNER=$$corner sta -no_init -exit flow/views_parent.tcl > $$log 2>&1; result=$$?; \
+	  grep -E "^(ok|FAIL) |^parent: |^Error" $$log; \
+	  if [ $$result -ne 0 ] || ! grep -q "^parent: every check passed at $$corner" $$log; then \
+	    echo "views-parent: $$corner failed (exit $$result), see $$log"; status=1; fi; \
 	done; \
 	exit $$status
