@@ -454,8 +454,8 @@ delay. They come from the A0 views of the third pass, and the B0 views give the 
      - 157 to 295 ps
 
 The A0 views were built from the final database of the third pass, and the B0 views from the B0 ECO database of
-commit 3f92160 with its repair route (runs/eco_b0.rst). Every check passed on both. They have not yet been read into a parent level. The sessions took these
-times, each at 4 threads beside other runs:
+commit 3f92160 with its repair route (runs/eco_b0.rst). Every check passed on both. The sessions took these times,
+each at 4 threads beside other runs:
 
 .. list-table::
    :header-rows: 1
@@ -490,6 +490,73 @@ times, each at 4 threads beside other runs:
      - 70 s
 
 The GDS (181 MB), the netlist with physical cells (49 MB) and the SPEF (196 MB) are copies of the final stage's files.
+
+The models in a parent
+----------------------
+
+``make views-parent`` (with the same VIEWS_INPUT and VIEWS_DIR as ``make views``) reads each corner's model into a parent
+that holds the block once, each port wired straight to a parent port (scripts/parent_netlist.py), and compares the
+parent's boundary slack with the flat block's. For each corner, an OpenROAD session with that corner alone times the
+flat block from its netlist and parasitics, and an OpenSTA session times the parent from the model alone. Both take the
+clocks, uncertainty, case analysis, loads and derates of chennai_gre_func.sdc, leave out the driving cell as the model's
+own session does, and replace the port budgets by zero delays at the edge of each port's own clock, since the budgets
+count from a register clock pin that the model does not have. A negative hold slack at an input is therefore no miss:
+at zero input delay the data arrives before the clock does inside the block. The check fails where a group's worst
+setup or hold slack differs from flat by more than 50 ps (flow/views_parent.tcl gives the reason).
+
+The model's slack minus the flat slack, in ps, from ``make views-parent`` of commit d447a97 on the A0 views of the
+third pass and the B0 views of commit 3f92160 (runs/views_parent.rst). B0 gives the same figures to 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - clk_core inputs
+     - +21.9
+     - +15.4
+     - +15.8
+     - +11.3
+     - +11.0
+     - +9.1
+   * - s_axis_tready
+     - -12.7
+     - +34.9
+     - -7.9
+     - +25.0
+     - -5.8
+     - +18.3
+   * - clk_sched inputs
+     - +37.1
+     - +10.5
+     - +25.8
+     - +8.2
+     - +19.8
+     - +6.9
+   * - clk_sched outputs
+     - -11.1
+     - +22.7
+     - -7.9
+     - +15.9
+     - -5.7
+     - +11.7
+
+A positive figure means that the model is optimistic. Two causes were read from the models and the reports:
+
+* OpenSTA's write_timing_model keeps one delay for each clock-to-output arc, that of the slowest path, so hold at an
+  output reads the slowest path where flat timing reads the fastest. The parent's derates act on that one delay.
+* The setup and hold arcs at the inputs leave out the 5% derate of the clock inside the block, which flat timing
+  applies to the capturing clock; no derate acts on them in the parent.
+
+So a parent that times the block from these models reads hold up to 35 ps too well at SS and 18 ps at FF, and input
+setup up to 37 ps too well. Keep that margin at the boundary, or time the boundary flat as above. Put in place of the FF
+model, the SS model fails six of the eight groups by 60 to 246 ps (runs/views_parent.rst), which is what a view written
+with several corners loaded would do.
 
 What was run
 ------------

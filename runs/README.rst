@@ -188,3 +188,13 @@ macros. A dash means that the stage does not give the figure.
      - 0 judged
      - 17,056
      - release.rst
+   * - timing models in a parent, A0 and B0 views
+     - d447a97
+     - make views and make views-parent on both revisions
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - views_parent.rst

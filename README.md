@@ -70,7 +70,7 @@ commit b12d8fe). The A0 rows of runs 3 and 4 are the same layout.
 | B0 spares | every type within 25 um with the used spares out | 24.5 um (SDFHx1) | 3f92160, run B0 | met |
 | B0 timing | setup and hold >= 0 in every mode and corner | func setup +9.8 ps SS, hold +4.5 ps FF, shift setup +415 ps; the changed endpoints +109 ps setup, +15.3 ps hold | 3f92160, run B0 | met |
 | sign-off, B0 | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, equiv, drc and routing among them; frozen open on layer/M1 | 3f92160, run B0 | open |
-| hand-off views | GDS, LEF, Liberty SS/TT/FF, netlists, SPEF, SDC for A0 and B0 | built for both, every read-back check passing | 3f92160, `make views` | met |
+| hand-off views | GDS, LEF, Liberty SS/TT/FF, netlists, SPEF, SDC for A0 and B0 | built for both, every read-back check passing; each corner's model read into a parent: boundary slack within -12.7 to +37.1 ps of flat | d447a97, `make views` and `make views-parent` (runs/views_parent.rst) | met |
 ## RTL freeze
 
 The RTL is frozen at commit 4a8e456 with LANES = 4: 120,698 synthesized cells (18,759 um2 with the macros) and 11,298
@@ -127,7 +127,8 @@ tree 6, global route 22, detailed route 37, final and GDS 4) and its checks and 
 takes 24 minutes at 8 threads (12 in the route of the changed nets, 11 in the repair route) and the B0 sign-off 30. The
 stages are also targets of their own: `make synth`, `floorplan`, `place`, `cts`, `groute`, `droute`, `final`, `gds`,
 `b0-eco` and `b0-gds`. `make picture-final` draws the routed design, and `make views` writes the hand-off views of the
-integration notes (with VIEWS_INPUT and VIEWS_DIR for B0).
+integration notes (with VIEWS_INPUT and VIEWS_DIR for B0), and `make views-parent` reads each corner's model into a
+parent and compares its boundary slack with the flat block's.
 
 ## Open items and known weaknesses
 
@@ -147,6 +148,9 @@ integration notes (with VIEWS_INPUT and VIEWS_DIR for B0).
 * With test_mode high in functional operation, a reset of one pin reaches only its own domain, which brings back the
   cross-domain case of the design review's R2, and its release is not synchronized. The interface states this, and the
   bench runs it. A short candidate list runs its header's count on old store entries with nothing to flag it.
-* The hand-off views have not been read into a parent level, and flat timing with a parent has not been run. Every
-  figure that rests on the SRAMs' typical-only view is an estimate.
+* The timing models are optimistic against flat timing at the boundary: hold at the outputs by up to 35 ps at SS and
+  18 ps at FF, input setup by up to 37 ps (`make views-parent`, runs/views_parent.rst). write_timing_model keeps one
+  delay per clock-to-output arc, the slowest path's, and its setup and hold arcs leave out the derate of the clock
+  inside. The integration notes tell a parent to keep that margin or to time the boundary flat. Flat timing with a
+  parent has not been run. Every figure that rests on the SRAMs' typical-only view is an estimate.
 * The static drop rests on the parent's M8 rows 40 um apart, as the integration notes assume.
