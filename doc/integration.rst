@@ -454,8 +454,9 @@ delay. They come from the A0 views of the third pass, and the B0 views give the 
      - 157 to 295 ps
 
 The A0 views were built from the final database of the third pass, and the B0 views from the B0 ECO database of
-commit 3f92160 with its repair route (runs/eco_b0.rst). Every check passed on both. The sessions took these times,
-each at 4 threads beside other runs:
+commit 3f92160 with its repair route (runs/eco_b0.rst). Every check passed on both. The release run built both again
+with ``make views`` of release 1.0 (commit d61f68a), and every check passed (runs/release.rst). The sessions of the
+first build took these times, each at 4 threads beside other runs:
 
 .. list-table::
    :header-rows: 1

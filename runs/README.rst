@@ -178,7 +178,7 @@ macros. A dash means that the stage does not give the figure.
      - 0 judged
      - 17,056
      - eco_b0.rst, signoff_b0.rst
-   * - release run, A0 from an empty folder, then make signoff
+   * - first release attempt, A0 from an empty folder, then make signoff
      - eb05990, then 3f92160
      - A0 SIGNOFF PASS; B0 targets of make signoff
      - +9.8 (func)
@@ -198,3 +198,13 @@ macros. A dash means that the stage does not give the figure.
      - -
      - -
      - views_parent.rst
+   * - release run: make signoff of both revisions from an empty folder, --release, views
+     - d61f68a (release 1.0)
+     - A0 SIGNOFF PASS, also --release; B0 SIGNOFF OPEN (frozen M1, listed)
+     - +9.8 (func)
+     - 0
+     - +4.5
+     - 0
+     - 0 judged
+     - 17,056
+     - release.rst

@@ -14,19 +14,24 @@ and M2 to M4 drawn, supply straps left out. `make picture-final` draws it from t
 
 ## Status
 
-Release 1.0 is not made. Revision A0 is signed off: SIGNOFF PASS with every project check of `make check-final`
-passing. Revision B0, the metal-only respin, is built by `make signoff` from the routed A0 database and passes every
-sign-off check but one: 18 new VIA12 pads reach past their pins, so M1 differs from A0 in 18 slivers of 0.018 by
-0.011 um, and signoff's frozen check stays open on M1 (signoff/pending). The GDS XOR finds every front-end layer equal.
+Release 1.0 is commit d61f68a. One `make signoff` in a clean clone of it built both revisions from an empty build
+folder in 3 h 24 min at 8 threads (runs/release.rst):
+
+* A0 passes: every project check of `make check-final` and SIGNOFF PASS, also with `signoff run --release`.
+* B0, the metal-only respin built from the routed A0 database, passes every own check and sign-off item but one listed
+  miss: 18 new VIA12 pads reach past their pins, so M1 differs from A0 in 18 slivers of 0.018 by 0.011 um. The GDS XOR
+  finds every front-end layer equal and fails on M1, and signoff's frozen check stays open on M1 (signoff/pending):
+  SIGNOFF OPEN, and SIGNOFF FAIL with `--release`, whose bars allow no open item.
+
 The figures of this README come from these runs:
 
+* Release run (runs/release.rst): `make signoff` of commit d61f68a from an empty build folder in a clean clone, then
+  `signoff run --release` on both revisions and `make views` on both. Its A0 is byte for byte the third pass's layout,
+  and its B0 byte for byte that of run B0.
 * Run 3, the third pass (runs/closure.rst): `make signoff` from an empty build folder in a clean clone of commit
   774e465, at 8 threads, with the final report of commit f03634b.
-* Run 4, the release run (runs/release.rst): a clean clone of commit eb05990, whose `make gds` from an empty build
-  folder gave the third pass's layout byte for byte (DEF and netlists equal by SHA-256), then `make signoff` at commit
-  3f92160 in the same clone, with every A0 stage up to date by content. A0 gave SIGNOFF PASS, and also with
-  `--release`. Its B0 part stopped in the ECO's repair route, which the kernel ended for lack of memory beside other
-  runs.
+* Run 4, the first release attempt (runs/release.rst): a clean clone of commit eb05990 rebuilt A0 from an empty folder,
+  and `make signoff` at commit 3f92160 gave A0 SIGNOFF PASS; its B0 part was ended for lack of memory.
 * Run B0 (runs/eco_b0.rst, runs/signoff_b0.rst): the B0 ECO stage of commit 3f92160 on the third pass's database at
   8 threads, its own checks and `signoff run signoff/chennai_gre_b0.toml --record`.
 
@@ -35,7 +40,7 @@ first synthesis's count.
 
 ## Targets and measured results
 
-Runs 3, 4 and B0 are those of the status above. Run 2 is the second pass of the first full pass (runs/first_pass.rst,
+The release run and runs 3, 4 and B0 are those of the status above. Run 2 is the second pass of the first full pass (runs/first_pass.rst,
 commit b12d8fe). The A0 rows of runs 3 and 4 are the same layout.
 
 | Target | Required | Measured | Commit, run | Status |
@@ -62,15 +67,15 @@ commit b12d8fe). The A0 rows of runs 3 and 4 are the same layout.
 | power | estimate | 92.6 mW at TT on the workload, 61.3 mW of it in the macros (typical-only views, an estimate) | 774e465, run 3 | - |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 | 3b3bc3a, run 3 | met |
 | coverage | 90% of lines and branches | 99.1% of lines, 98.9% of branches | 3b3bc3a, run 3 | met |
-| sign-off, A0 | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, record 17 of 17; lock, frozen, antenna, rebuilt, levels and faults not applicable | 3f92160, run 4 (also 7beacd8, run 3) | met |
+| sign-off, A0 | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, record 17 of 17, also with --release; lock, frozen, antenna, rebuilt, levels and faults not applicable | d61f68a, release run (also 3f92160, run 4; 7beacd8, run 3) | met |
 | B0 changes | each at most 30 gates, spares only | 12 and 4 gates, all A0 spares at their A0 places; 602,528 components keep master and place | 3f92160, run B0 | met |
 | B0 front-end layers | GDS XOR 0 | 0 on well, fin, gate, gcut, active, nselect, pselect, LIG, LISD and V0 | 3f92160, run B0 | met |
 | B0 M1 | GDS XOR 0 | 18 differences, new VIA12 pads 0.011 um past their pins (0.0036 um2 in all) | 3f92160, run B0 | open |
 | B0 scan | every chain shifts at its new length | chain 3 at 1,579 flops, chains 1,578 or 1,579 and 241; 0 mismatches | 3f92160, run B0 | met |
 | B0 spares | every type within 25 um with the used spares out | 24.5 um (SDFHx1) | 3f92160, run B0 | met |
 | B0 timing | setup and hold >= 0 in every mode and corner | func setup +9.8 ps SS, hold +4.5 ps FF, shift setup +415 ps; the changed endpoints +109 ps setup, +15.3 ps hold | 3f92160, run B0 | met |
-| sign-off, B0 | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, equiv, drc and routing among them; frozen open on layer/M1 | 3f92160, run B0 | open |
-| hand-off views | GDS, LEF, Liberty SS/TT/FF, netlists, SPEF, SDC for A0 and B0 | built for both, every read-back check passing; each corner's model read into a parent: boundary slack within -12.7 to +37.1 ps of flat | d447a97, `make views` and `make views-parent` (runs/views_parent.rst) | met |
+| sign-off, B0 | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, equiv, drc and routing among them, record 17 of 17; frozen open on layer/M1 (the listed miss); --release: SIGNOFF FAIL on it | d61f68a, release run (also 3f92160, run B0) | open |
+| hand-off views | GDS, LEF, Liberty SS/TT/FF, netlists, SPEF, SDC for A0 and B0 | built for both, every read-back check passing; each corner's model read into a parent: boundary slack within -12.7 to +37.1 ps of flat | d61f68a, `make views` in the release run; d447a97, `make views-parent` (runs/views_parent.rst) | met |
 ## RTL freeze
 
 The RTL is frozen at commit 4a8e456 with LANES = 4: 120,698 synthesized cells (18,759 um2 with the macros) and 11,298
@@ -113,8 +118,8 @@ read where it lies, in `$FLOW_HOME/platforms/asap7`.
 (`make ci-flow`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the floorplan and scan check, the spare coverage and SLVT share checks and the scan shift
 simulation on that placement, `signoff run --early` on the placed database, and the check that the B0 hooks survive
-synthesis (`make check-b0-hooks`). On a clean clone of commit 3f92160 with an empty HOME it passed 6 of 6 steps in
-36 minutes, with sign-off runs and a B0 ECO beside it on this machine.
+synthesis (`make check-b0-hooks`). On a clean clone of commit 61b4643 with an empty HOME it passed 6 of 6 steps in
+30 minutes (1,819 s), with the release run beside it on this machine.
 
 `make signoff` builds every stage from synthesis to GDS, runs the project's own checks (`make check-final`: floorplan,
 pins and chains, spare coverage, SLVT share, scan shift through every chain of the final netlist, the four-state reset
@@ -122,9 +127,10 @@ simulation, and hold at every SRAM input), and the whole `signoff run signoff/ch
 the routed A0 database and signs it off (`make b0-signoff`): the patched RTL copy and its resynthesis, the ECO stage,
 the B0 GDS, the B0 checks (`make b0-checks`: gate count, GDS layer XOR, scan shift, floorplan and chains, spare
 coverage without the used spares) and `signoff run signoff/chennai_gre_b0.toml`. Every stage follows its inputs by
-content. From an empty build folder, A0 took 97 minutes to GDS in the release run (synthesis 7, placement 21, clock
-tree 6, global route 22, detailed route 37, final and GDS 4) and its checks and sign-off about 30 more. The B0 ECO
-takes 24 minutes at 8 threads (12 in the route of the changed nets, 11 in the repair route) and the B0 sign-off 30. The
+content. From an empty build folder, the whole `make signoff` of both revisions took 3 h 24 min in the release run:
+A0 to GDS 108 minutes (synthesis 5, floorplan 1, placement 29, clock tree 10, global route 23, detailed route 36, final and GDS 4),
+its checks and sign-off 29, the B0 resynthesis 5, the B0 ECO 22 (route of the changed nets and repair route), the B0
+GDS and own checks about 12, and the B0 sign-off 28. The
 stages are also targets of their own: `make synth`, `floorplan`, `place`, `cts`, `groute`, `droute`, `final`, `gds`,
 `b0-eco` and `b0-gds`. `make picture-final` draws the routed design, and `make views` writes the hand-off views of the
 integration notes (with VIEWS_INPUT and VIEWS_DIR for B0), and `make views-parent` reads each corner's model into a
@@ -132,16 +138,16 @@ parent and compares its boundary slack with the flat block's.
 
 ## Open items and known weaknesses
 
-* B0 is not signed off. M1 differs from A0 in 18 new VIA12 pads that reach 0.011 um past their pins. The routes that
+* B0 is not signed off, and ships in release 1.0 with this listed miss. M1 differs from A0 in 18 new VIA12 pads that
+  reach 0.011 um past their pins (best figure: 0.0036 um2 in all, every front-end layer 0). The routes that
   keep every A0 VIA12 (master copies of the cells on the changed nets, reached only on A0 vias or inside pins) end at
   one M2 short on this database, and the ECO falls back to the kit's masters (runs/eco_b0.rst). Earlier attempts were
   a route of the whole database (77 differences), M1 obstructions around the pins (did not converge) and the router's
   via-in-pin option on the whole database (DRT-1231 on untouched pins).
 * signoff's frozen check counts every new VIA12 as an M1 change, also where its pad lies inside the pin, so its M1 item
   stays open for any spare-cell ECO on this kit. The GDS layer XOR (scripts/xor_gds.py) judges the M1 geometry.
-* No single `make signoff` has built and signed off both revisions yet. The release run's B0 part was ended in the
-  ECO's repair route for lack of memory, with other runs beside it, and at its commit runs/signoff.csv had no B0 rows
-  (commit 409d2a7 adds them). The repair route needs about 20 GB, so run it alone.
+* The B0 ECO's repair route needs about 20 GB and A0's detailed route 19 GB: `make signoff` needs the machine to
+  itself for those stages. The first release attempt's B0 part was ended there for lack of memory beside other runs.
 * Two mutant survivors, 13 (a reset value that the list start always loads first) and 91 (a clock-gate enable that
   only saves power), are argued equivalent in runs/bench_weaknesses.rst, not caught. The bench sees only ports, so
   neither a gated-clock nor a written-before-read assertion can stand in it.
