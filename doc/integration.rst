@@ -228,6 +228,13 @@ and 104 ps at FF), and every port register lies within 20 ps of that mean. These
 and are estimates. Balance your clock ports to these insertion
 delays.
 
+The worst clock slew at a register is 55.1 ps at TT, against the specification's 60 ps, at the leaf of the capacity
+unit's gated clock: one BUFx12f drives 12 flops spread over 85 um with 104 um of wire, where the median leaf has 22 um
+(runs/closure.rst, section Clock slew). Two clock pins that the slew item does not judge read more: the clock input of
+lane 0's clock gate 72.6 ps, and the work-bank SRAMs' rclk and wclk up to 100 ps (their Liberty limit is 227 ps). A
+derivative of this block should bound the tree's sink clusters to about 40 um across
+(clock_tree_synthesis -sink_clustering_max_diameter) and give those clock gates and SRAMs stronger leaf buffers.
+
 The resets rst_core_n and rst_sched_n are active low and may be asserted with no phase relation to either clock. Each
 passes a two-flop reset synchronizer in its own domain, with no asynchronous clear, and is also synchronized into the
 other domain, so either pin resets the whole block. Both clocks must therefore run while a reset pin is low. A reset pin

@@ -893,18 +893,21 @@ puts "eco: [dict size $touched] nets to route again, [llength $kept_vias] A0 VIA
 
 # Route the changed nets in a session of their own
 # There every other net is a special net that keeps its A0 wiring, so the router treats that wiring as fixed and
-# asks no access point of any other pin. Each cell on a changed net takes a copy of its master whose changed pins
-# keep only the M1 where a whole VIA12 pad fits, so that no new pad reaches past a pin. The router's via-in-pin
+# asks no access point of any other pin. Each cell on a changed net takes a copy of its master whose changed pins are
+# reached only on M2: on the pads of their A0 VIA12s, or on a VIA12 that scripts/eco_def.py plans where the whole pad
+# lies inside the pin and clear of other nets' wiring, so that no new pad reaches past a pin. The router's via-in-pin
 # option on the whole database stops at pins of untouched nets that have no such access point (DRT-1231).
 set route_list $output_root.route_nets
 set file [open $route_list w]
 puts $file [join [dict keys $touched] \n]
 close $file
 write_def $output_root.edit.def
-# Route, and where the router finds no access point on a pin, let the pin take a new VIA12 inside it, then anywhere
+# Route, and where the router finds no access point on a pin, no access pattern for a cell, or leaves a violation at a
+# pin, move the pin to its next clear planned VIA12
 set mode_file $output_root.pin_modes
 close [open $mode_file w]
 set pin_modes [dict create]
+set max_attempts 8
 # When that does not converge, the last attempt routes with the cells' own masters and drops the kept vias, so that
 # B0 is routed whatever M1 then shows, and the M1 check below reports it.
 set start [clock seconds]
@@ -916,12 +919,14 @@ for {set attempt 1} {1} {incr attempt} {
     set masters ""
   } else {
     puts [exec python3 $flow_root/scripts/eco_def.py hold $output_root.edit.def $route_list $output_root.hold.def \
-      --cell-lef {*}$cell_lefs --out-lef $output_root.eco.lef --vias $output_root.vias --pin-modes $mode_file \
-      --via-wires $output_root.via_wires]
+      --cell-lef {*}$cell_lefs --tech-lef $tech_lef --out-lef $output_root.eco.lef --vias $output_root.vias \
+      --pin-modes $mode_file --via-wires $output_root.via_wires]
     set masters $output_root.eco.lef
   }
+  file delete $report_dir/eco_b0_route.drc.rpt
   if {![catch {exec env GRE_INPUT=$output_root.hold.def GRE_OUTPUT=$output_root.routed.def GRE_ECO_LEF=$masters \
     openroad -exit -no_init -log $route_log $flow_root/flow/eco_route_b0.tcl > /dev/null}]} {
+    puts "eco: attempt $attempt routed"
     break
   }
   if {$plain} {
@@ -930,11 +935,11 @@ for {set attempt 1} {1} {incr attempt} {
   set file [open $route_log]
   set text [read $file]
   close $file
-  set pins {}
-  set whole_pins {}
+  set failed {}
   foreach {match pin} [regexp -all -inline {No access point for (\S+) } $text] {
-    lappend pins $pin
+    lappend failed [string map {\\ {}} $pin]
   }
+  set access [llength $failed]
   foreach {match list} [regexp -all -inline {Valid access pattern combination not found for\s*\n((?:[^\[\n][^\n]*\n)+)} $text] {
     foreach name [split [string trim $list] \n] {
       set inst [$block findInst [string trim $name]]
@@ -943,30 +948,50 @@ for {set attempt 1} {1} {incr attempt} {
       }
       foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [dict exists $touched [[$iterm getNet] getName]]} {
-          lappend whole_pins [$inst getName]/[[$iterm getMTerm] getName]
+          lappend failed [string map {\\ {}} [$inst getName]/[[$iterm getMTerm] getName]]
         }
       }
     }
   }
-  set pins [lsort -unique $pins]
-  if {$attempt >= 4 || [llength $pins] + [llength $whole_pins] == 0} {
+  set pattern [expr {[llength $failed] - $access}]
+  # A violation that the router's iterations left: the changed net's pins under its box move on
+  set violations 0
+  if {[file exists $report_dir/eco_b0_route.drc.rpt]} {
+    set file [open $report_dir/eco_b0_route.drc.rpt]
+    set text [read $file]
+    close $file
+    foreach {match srcs x1 y1 x2 y2} [regexp -all -inline {srcs:([^\n]*)\n(?:[^\n]*\n)*?\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
+      incr violations
+      set box [list [expr {round(($x1 - 0.05) * $dbu)}] [expr {round(($y1 - 0.05) * $dbu)}] \
+        [expr {round(($x2 + 0.05) * $dbu)}] [expr {round(($y2 + 0.05) * $dbu)}]]
+      foreach {kind name} [regexp -all -inline {net:(\S+)} $srcs] {
+        if {![dict exists $touched $name]} {
+          continue
+        }
+        foreach iterm [[dict get $touched $name] getITerms] {
+          set pin [$iterm getBBox]
+          if {[gre_eco_overlap $box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]]} {
+            lappend failed [string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          }
+        }
+      }
+    }
+  }
+  set failed [lsort -unique $failed]
+  puts "eco: attempt $attempt failed: $access pins without an access point, $pattern pins of cells without an access pattern, $violations violations; [llength $failed] pins move to their next point: [lrange $failed 0 7]"
+  if {$attempt >= $max_attempts || [llength $failed] == 0} {
     puts "eco: attempt $attempt failed, see $route_log; the last attempt uses the cells' own masters"
     set plain 1
     continue
   }
-  foreach pin $pins {
-    dict set pin_modes $pin [expr {[dict exists $pin_modes $pin] ? "whole" : "inside"}]
-  }
-  foreach pin $whole_pins {
-    dict set pin_modes $pin whole
+  foreach pin $failed {
+    dict incr pin_modes $pin
   }
   set file [open $mode_file w]
-  dict for {pin mode} $pin_modes {
-    puts $file "$mode $pin"
+  dict for {pin count} $pin_modes {
+    puts $file "skip $pin $count"
   }
   close $file
-  puts "eco: [llength $pins] pins have no access point and take a new VIA12: [lrange $pins 0 5]"
-  puts "eco: [llength $whole_pins] pins of cells without an access pattern take their whole shapes: [lrange $whole_pins 0 5]"
 }
 puts "eco: route of the changed nets [expr {[clock seconds] - $start}] s"
 puts [exec python3 $flow_root/scripts/eco_def.py wires $output_root.routed.def $route_list $output_root.wires.tcl]
@@ -982,19 +1007,28 @@ if {$plain} {
   }
   close [open $output_root.via_wires w]
 }
+set planned 0
 set file [open $output_root.via_wires]
 foreach line [split [read $file] \n] {
   if {[string trim $line] eq ""} {
     continue
   }
   # Split on spaces, since instance names hold backslashes that a list would read as escapes
-  lassign [split [string trim $line] " "] kind key x y track
+  lassign [split [string trim $line] " "] kind key x y track right
   set slash [string last / $key]
   set iterm [[$block findInst [string range $key 0 [expr {$slash - 1}]]] findITerm [string range $key [expr {$slash + 1}] end]]
   if {$kind eq "drop"} {
     dict set dropped "$x $y" 1
+  } elseif {$kind eq "plan"} {
+    # A planned VIA12 with its M2 from 'left' to 'right', which the fourth and fifth fields give
+    dict lappend via_paths [[$iterm getNet] getName] [list M1 [list point $x $y] {via VIA12}] \
+      [list M2 [list point $track $y] [list point $right $y]]
+    incr planned
+  } elseif {$kind eq "bar"} {
+    # The M2 of a kept A0 VIA12, from 'left' to 'right'
+    dict lappend via_paths [[$iterm getNet] getName] [list M2 [list point $track $y] [list point $right $y]]
   } else {
-    dict lappend via_paths [[$iterm getNet] getName] [list M2 [list point $track $y] [list point $x $y]]
+    error "eco: cannot read '$line' in $output_root.via_wires"
   }
 }
 close $file
@@ -1004,7 +1038,7 @@ foreach item $kept_vias {
     dict lappend via_paths [[$iterm getNet] getName] [list M1 [list point $x $y] {via VIA12}]
   }
 }
-puts "eco: [expr {[llength $kept_vias] - [dict size $dropped]}] A0 VIA12s kept, [dict size $dropped] dropped on pins reached on their whole shapes"
+puts "eco: [expr {[llength $kept_vias] - [dict size $dropped]}] A0 VIA12s kept, [dict size $dropped] dropped, $planned planned VIA12s inside their pins"
 foreach item $eco_wires {
   lassign $item name paths
   set net [$block findNet $name]
@@ -1042,8 +1076,9 @@ if {[dict size $via_paths]} {
 # That router leaves corner spacing to the fixed special wiring unchecked, which left 15 corner-spacing violations on M2
 # and M3 against A0 nets. A route of the whole database keeps every wire that breaks no rule and reroutes the others.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+gre_save $output_root.spliced.odb
 set start [clock seconds]
-detailed_route -output_drc $report_dir/eco_b0_repair.drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/eco_b0_repair.drc.rpt -drc_report_iter_step 1 -verbose 1
 puts "eco: repair route [expr {[clock seconds] - $start}] s"
 
 # Count nets without wires and router violations

@@ -79,7 +79,42 @@ and eight pins reached 84.1 ps against the specification's 60 ps at TT. Fix: eac
 own, driven from the nearest leaf buffer's input net (commit b12d8fe). The second pass read 42.7 ps.
 
 The third pass built its tree on a new placement and read 55.1 ps at u_engine.u_capacity.nonzero_s1, with 0 of 11,794
-clock pins over 60 ps. The margin is 4.9 ps, against 17.3 ps in the second pass. Its cause was not analysed.
+clock pins over 60 ps. The margin is 4.9 ps, against 17.3 ps in the second pass.
+
+Cause of the third pass's figure, read on the released A0 database (the A0 build of the release 1.1 work, whose DEF and
+netlist are byte for byte release 1.0's) by scripts/clock_slew.tcl at TT in func mode, with the final SPEF. That script
+gives the same worst register clock pin and figure as sign-off (55.1 ps at nonzero_s1):
+
+::
+
+  register clock pins with a slew: 11794; clock gate and SRAM clock pins, listed apart: 6 and 16
+  55.1 ps  clknet_leaf_3_u_engine.u_capacity.gated_clk: driver clkbuf_leaf_3_u_engine.u_capacity.gated_clk
+           (BUFx12f_ASAP7_75t_L) at (130.4, 110.8), output slew 26.4 ps, 12 sinks in 85.3 x 10.0 um,
+           farthest sink 68.1 um, mean 21.7 um, routed wire 103.9 um
+  36.8 ps  clknet_leaf_17_u_engine.u_capacity.gated_clk: BUFx12f, 6 sinks in 69.1 x 5.7 um, farthest 53.0 um,
+           routed wire 80.3 um
+  31.5 ps  clknet_leaf_7_clk_core_regs: BUFx12f, 15 sinks in 51.1 x 11.6 um, routed wire 68.0 um
+  leaf nets: 677; fanout median 19, 90th percentile 23, largest 31; wire median 21.7 um, 90th percentile 28.5 um,
+  longest 103.9 um
+
+The worst leaf is the longest of the design's 677 leaf nets, five times the median, and its driver's own output slew
+is only 26.4 ps: the slew is the RC of 104 um of leaf wire, not a weak buffer. Both worst leaves belong to the
+capacity unit's gated clock (u_engine.u_capacity.u_gate), whose few registers lie in a band 85 um long along the
+capacity pipeline. The builder's sink clustering (clock_tree_synthesis -sink_clustering_enable, flow/clock.tcl) bounds
+a cluster by its sink count and by no distance, so a small gated tree gets leaves tens of um wide.
+The second pass's database was not read again, so why its placement gave 42.7 ps is not known.
+
+The fix that a derivative takes: bound the cluster diameter, with -sink_clustering_max_diameter at about 40 um (about
+half the worst leaf's spread, and above the 90th percentile of leaf wire) on the same command, and read the leaf nets
+with scripts/clock_slew.tcl after the final stage, before sign-off. A0 is not changed, since its
+layout is released.
+
+The same report lists two groups of clock pins that the sign-off item, which reads register clock pins, does not judge
+against the 60 ps: the clock input of lane 0's clock gate (u_engine.g_lane[0].u_lane.u_gate.u_icg/CLK) reads 72.6 ps
+on clknet_1_0_0_clk_core, a BUFx12f that drives three sinks up to 98.8 um away over 108.6 um of wire; and the SRAM
+clock pins read 42 to 100 ps, the worst being each work bank's rclk and wclk, which share one BUFx4f (clknet_sram_5 to
+8, 93 to 100 ps), against the macros' Liberty limit of 227 ps. A derivative would give the lane clock gates a buffer
+of their own near each gate and the work banks a BUFx6f or larger.
 
 Spare coverage
 --------------

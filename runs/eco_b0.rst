@@ -9,6 +9,235 @@ synth.tcl. It took 24 minutes: 10 in the route of the changed nets and 11 in the
 from an empty folder at commit eb05990 has the same DEF and netlists as the third pass, byte for byte (SHA-256), so
 these figures hold for the A0 database of the release run too.
 
+M1 at its cause (release 1.1 work)
+----------------------------------
+
+The A0 database for this work was rebuilt by `make gds` from an empty build folder at commit 8a68cee; its DEF and
+netlist are byte for byte release 1.0's (SHA-256 83a77188... and edfe0e0d...). Each run below is the ECO stage at 8
+threads on it. scripts/eco_pads.py reads the DEF of both revisions: ``pads`` lists every new VIA12 pad that reaches past
+the M1 of its pin and of A0, with the pin's shape, its in-pin points and the wiring at each; ``rerouted`` lists the A0
+nets whose wiring changed outside the ECO's own nets. ``pads --fail-on-pads`` exits 1 on release 1.0's B0 database
+(18 pads), which is the bad input it was seen to fail on.
+
+The 18 pads of release 1.0, pin by pin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.0 script (commit 8a68cee, with the repair route left out, since it added no M1 difference there) gave
+the same 18 pads on this database. An in-pin point is a crossing of an M2 track with the pin's upright M1 strip where a
+whole VIA12 pad (0.018 x 0.022 um) fits; it is clear when no M2 or V1 of another net than the pin's A0 and B0 nets
+breaks a spacing there in A0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad
+     - ``Pin`` (``master, kind``)
+     - Net in B0 (A0)
+     - Pin's upright M1 strip: x; y from, to (um)
+     - In-pin points (clear of A0 wiring)
+     - A0 VIA12 on the pin
+     - New pad (um), x from the strip
+   * - 1
+     - ``_174618_/A`` (INVx1_R, A0 cell)
+     - ``_008071_`` (``_008071_``)
+     - 60.723; 86.157, 86.373
+     - 6 (4)
+     - at (60.741, 86.175)
+     - (60.741, 86.355), +0.018
+   * - 2
+     - ``spare_28_1_AO22x1/Y`` (AO22x1_L, spare)
+     - ``b0_not_below_2`` (none)
+     - 48.627; 96.147, 96.363
+     - 6 (3)
+     - none
+     - (48.609, 96.165), -0.018
+   * - 3
+     - ``spare_28_2_AO22x1/Y`` (AO22x1_L, spare)
+     - ``b0_not_below_1`` (none)
+     - 48.627; 96.417, 96.633
+     - 6 (5)
+     - none
+     - (48.609, 96.615), -0.018
+   * - 4
+     - ``spare_28_5_NAND2x1/Y`` (NAND2x1_L, spare)
+     - ``b0_not_below_0`` (none)
+     - 47.007; 97.263, 97.443
+     - 5 (2)
+     - none
+     - (46.989, 97.281), -0.018
+   * - 5
+     - ``spare_28_6_AO22x1/Y`` (AO22x1_L, spare)
+     - ``b0_not_below_3`` (none)
+     - 48.627; 97.497, 97.713
+     - 6 (6)
+     - none
+     - (48.609, 97.695), -0.018
+   * - 6
+     - ``place21276/Y`` (BUFx5_L, A0 cell)
+     - ``net21276`` (``net21276``)
+     - 146.367; 112.617, 112.833
+     - 6 (6)
+     - at (146.277, 112.815)
+     - (146.349, 112.815), -0.018
+   * - 7
+     - ``fanout23404/A`` (BUFx2_L, A0 cell)
+     - ``net21276`` (``net21276``)
+     - 146.475; 116.433, 116.577
+     - 4 (3)
+     - at (146.493, 116.559)
+     - (146.493, 116.451), +0.018
+   * - 8
+     - ``_118559_/Y`` (INVx1_R, A0 cell)
+     - ``u_engine.layer_is_active`` (``u_engine.layer_is_active``)
+     - 120.447; 116.937, 117.153
+     - 6 (4)
+     - at (120.447, 117.099)
+     - (120.429, 116.955), -0.018
+   * - 9
+     - ``hold29827/A`` (BUFx2_R, A0 cell)
+     - ``_000917_`` (``_000917_``)
+     - 166.887; 117.783, 117.927
+     - 4 (4)
+     - at (166.905, 117.801)
+     - (166.905, 117.909), +0.018
+   * - 10
+     - ``load_slew4415/A`` (BUFx16f_SL, A0 cell)
+     - ``net4416`` (``net4416``)
+     - 147.231; 118.287, 118.503
+     - 6 (3)
+     - at (147.249, 118.305)
+     - (147.249, 118.485), +0.018
+   * - 11
+     - ``spare_40_1_BUFx2/A`` (BUFx2_L, spare)
+     - ``spare_40_low`` (``spare_40_low``)
+     - 138.375; 122.643, 122.787
+     - 4 (4)
+     - at (138.393, 122.661)
+     - (138.393, 122.769), +0.018
+   * - 12
+     - ``spare_40_2_INVx1/A`` (INVx1_L, spare)
+     - ``spare_40_low`` (``spare_40_low``)
+     - 136.539; 122.877, 123.093
+     - 6 (6)
+     - at (136.557, 123.075)
+     - (136.557, 122.895), +0.018
+   * - 13
+     - ``spare_40_3_NOR2x1/A`` (NOR2x1_L, spare)
+     - ``spare_40_low`` (``spare_40_low``)
+     - 136.215; 123.147, 123.327
+     - 5 (4)
+     - at (136.215, 123.273)
+     - (136.233, 123.165), +0.018
+   * - 14
+     - ``spare_40_4_INVx1/A`` (INVx1_L, spare)
+     - ``spare_40_low`` (``spare_40_low``)
+     - 136.539; 123.417, 123.633
+     - 6 (6)
+     - at (136.539, 123.471)
+     - (136.557, 123.435), +0.018
+   * - 15
+     - ``spare_40_4_BUFx2/A`` (BUFx2_L, spare)
+     - ``spare_40_low`` (``spare_40_low``)
+     - 138.375; 123.453, 123.597
+     - 4 (4)
+     - at (138.375, 123.543)
+     - (138.393, 123.579), +0.018
+   * - 16
+     - ``spare_40_5_BUFx2/A`` (BUFx2_L, spare)
+     - ``spare_40_low`` (``spare_40_low``)
+     - 138.375; 123.723, 123.867
+     - 4 (4)
+     - at (138.375, 123.777)
+     - (138.393, 123.741), +0.018
+   * - 17
+     - ``spare_40_6_NOR2x1/A`` (NOR2x1_L, spare)
+     - ``spare_40_low`` (``spare_40_low``)
+     - 136.215; 123.993, 124.173
+     - 5 (4)
+     - at (136.215, 124.119)
+     - (136.233, 124.011), +0.018
+   * - 18
+     - ``spare_40_7_BUFx2/A`` (BUFx2_L, spare)
+     - ``spare_40_low`` (``spare_40_low``)
+     - 138.375; 124.263, 124.407
+     - 4 (4)
+     - at (138.375, 124.317)
+     - (138.393, 124.281), +0.018
+
+
+Every pad lies on one of the pin's horizontal bars, 0.018 um tall, one M1 pitch (0.018 um from the strip's centre)
+off the upright strip, and reaches 0.011 um past the bar: 0.018 x 0.011 um (198 nm2) each. Every one of the 18 pins has
+two to six in-pin points that are clear of A0 wiring. The router put the pad on the bar because that is where its
+access points lie: the strips' centres sit half an M3 pitch off the M3 tracks, the bar's end is on a track, and the
+kit masters of the last attempt give the router the whole pin, where via-in-pin keeps the cut, not the 0.022 um pad,
+on the pin. Eight pads are on the cluster tie net spare_40_low (spares that stay tied), four on the comparator's
+outputs b0_not_below_0 to 3, and six on tapped A0 nets and their buffers (net21276 twice, _008071_, _000917_, net4416,
+u_engine.layer_is_active).
+
+The route that keeps M1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The master copies no longer leave any pin to the router's own access. scripts/eco_def.py gives each pin of a changed
+net one access on M2: the pads of its A0 VIA12s, or a planned VIA12 at a clear in-pin point, so that no new pad can lie
+outside its pin. A planned point keeps the M2 end-to-end (0.031 um) and corner (0.020 um) spacings and the V1 spacing
+to every held net's wiring, to the kept vias and to the points planned before it; pins with the fewest clear points
+choose first. Each access carries M2 of at least the minimum area (0.037 um long), reaching the nearest M3 track where
+the point is off the tracks, since a lone pad under a VIA23 breaks the M2 minimum area. A pin on which the router finds
+no access point, no access pattern or a violation moves to its next clear point in the next attempt; the kit masters
+stay the last resort. The NAND2's B input, where attempt 4 of release 1.0 left its short under net21737's M2 at
+(46.94, 97.34), now takes the point of its A0 tie-net via at (46.953, 97.317), one track below that wire, which the
+plan finds clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Route of the changed nets
+     - Repair route of the whole database
+     - New pads past their pins (eco_pads), A0 nets rerouted
+   * - 1: planned vias; V1 of held nets not read (a parsing fault), M2 pads at their bare size
+     - attempt 3 of 3 routed, 0 violations (6, then 2 pins moved on)
+     - 66 violations after its first pass, 19 min
+     - 139 on 90 nets
+   * - 2: V1 read, planned M2 at the minimum area
+     - attempt 3 routed, 0 violations
+     - 72 after the first pass; 45 M2 minimum-area pads of kept A0 vias after the second
+     - 81 on 40 nets
+   * - 3: kept vias also carry minimum-area M2
+     - attempt 3 routed, 0 violations (173 s)
+     - 93 after the first pass, 9 minimum-area pads on spare_40_low after the second, 0 after the sixth; 15 min
+     - 23, all on spare_40_low; 17
+   * - 4: as 3, without the repair route
+     - attempt 3 routed, 0 violations
+     - not run
+     - 0; 0 (GDS XOR: 0 on M1 and every front-end layer)
+
+Run 4 is the ECO script of run 3 with the repair route left out, in a folder of its own, and streamed to GDS like
+b0-gds. Its route keeps M1 exactly: scripts/xor_gds.py finds 0 differences on M1 and on every front-end layer
+(M1 has 2,498,810 shapes in A0 and 2,498,830 in B0, and the 20 more lie wholly on A0's M1). But `signoff run
+--only routing` on it fails on 20 items that the held session does not see, since its router treats the A0 wiring as
+special nets: 5 M2 and 14 M3 corner spacings between the ECO's new wires and A0 wires (on spare_40_low, the
+comparator's b0_not_below_3, and the tapped nets _0080xx_ near the norm and noise flops), and 1 M2 minimum area on
+_008070_. So the route of the changed nets now converges with M1 as A0 drew it, and the miss has moved to the repair
+of those 20 items.
+
+The repair route is a detailed route of the whole database from the A0 guides: it assigns tracks again for every net
+(547,482 upright and 370,036 level wires) and routes every window afresh, so that it gives A0's wiring back only where
+nothing changed, and where it does change a net it reaches that net's pins by the kit's own access, on the bars. In
+run 3 that was the tie net spare_40_low, one of the nets of run 4's violations, which it routed again with 23 pads on
+bars, and 17 A0 nets near the changes. The committed script is run 3's: its repair route ends with 0 router violations, and its M1 miss is 23 pads
+on one net (`signoff run` was not run on it). Two fixes are left for the next run, each aimed at that cause:
+
+* Keep spare_40_low's A0 wiring and cut only its branches to the used pins, so that it is not routed again at all
+  (scripts/eco_def.py already trims a held net, and fails if the cut leaves the tie net in pieces).
+* Repair the 20 items in a held session of their own, with the nets on both sides routable and their pins on their
+  kept or planned VIA12s, in place of the whole-database route.
+
+Release 1.0 route
+-----------------
+
+The sections below record the script of release 1.0 (commit 3f92160 and its release run).
+
 The changes
 -----------
 

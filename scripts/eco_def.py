@@ -3,8 +3,8 @@
 
 hold:  keep only the listed nets routable and turn every other routed net into a special net, so that the router
        treats the A0 wiring as fixed and asks no access point of other pins; cut held nets off the pins they lose;
-       give each cell on a listed net a master copy in which the listed pins are reached only where M1 stays as A0
-       drew it
+       give each cell on a listed net a master copy in which the listed pins are reached only on M2, on their A0
+       VIA12s or on a planned VIA12 whose pad lies inside the pin, so that M1 stays as A0 drew it
 wires: write the routing of the listed nets as a Tcl list for flow/eco_b0.tcl, since read_def -incremental leaves
        routing out
 """
@@ -137,7 +137,7 @@ def read_vias(path):
             name = None
         elif name and words[:1] == ["LAYER"]:
             layer = words[1]
-        elif name and words[:1] == ["RECT"] and layer in WIDTHS:
+        elif name and words[:1] == ["RECT"] and (layer in WIDTHS or re.fullmatch(r"V[0-9]", layer or "")):
             vias[name].append((layer, tuple(round(float(value) * 1000) for value in words[1:5])))
     return vias
 
@@ -358,16 +358,153 @@ def shift(rect, x, y):
     return (rect[0] + x, rect[1] + y, rect[2] + x, rect[3] + y)
 
 
-def access_cells(args, head, keep):
+def to_global(rect, place, orient, width, height):
+    """Turn a rectangle in the cell's own microns into DEF units"""
+    x1, y1, x2, y2 = rect
+    if orient in ("FN", "S"):
+        x1, x2 = width - x2, width - x1
+    if orient in ("FS", "S"):
+        y1, y2 = height - y2, height - y1
+    if orient not in ("N", "S", "FN", "FS"):
+        fail(f"orientation {orient} is not handled")
+    return (place[0] + round(x1 * 1000), place[1] + round(y1 * 1000),
+            place[0] + round(x2 * 1000), place[1] + round(y2 * 1000))
+
+
+# Spacings that a planned VIA12 keeps to other nets, in DEF units, from the kit's technology LEF: M2 end to end
+# (ENDTOEND), M2 corner to corner on the next track (CORNERSPACING), and V1 cut to cut
+M2_END_TO_END = 31
+M2_CORNER = 20
+V1_SPACING = 18
+BUCKET = 2000
+
+
+class Occupancy:
+    """M2 and V1 shapes by net, in buckets, for the points that a planned VIA12 may take"""
+
+    def __init__(self):
+        self.index = {}
+
+    def add(self, layer, rect, net):
+        for key in self.buckets(rect):
+            self.index.setdefault(key, []).append((layer, rect, net))
+
+    @staticmethod
+    def buckets(rect):
+        for bx in range(rect[0] // BUCKET, rect[2] // BUCKET + 1):
+            for by in range(rect[1] // BUCKET, rect[3] // BUCKET + 1):
+                yield bx, by
+
+    def around(self, rect, margin):
+        grown = (rect[0] - margin, rect[1] - margin, rect[2] + margin, rect[3] + margin)
+        seen = set()
+        for key in self.buckets(grown):
+            for item in self.index.get(key, []):
+                if id(item) not in seen and overlap(item[1], grown, False):
+                    seen.add(id(item))
+                    yield item
+
+    def m2_clear(self, rect, net):
+        """Tell whether an M2 rectangle of a net keeps its spacings to every other net's M2"""
+        for layer, shape, other in self.around(rect, M2_END_TO_END):
+            if layer != "M2" or other == net:
+                continue
+            gap_x = max(0, rect[0] - shape[2], shape[0] - rect[2])
+            gap_y = max(0, rect[1] - shape[3], shape[1] - rect[3])
+            if gap_y == 0 and gap_x < M2_END_TO_END:
+                return False
+            if gap_x == 0 and gap_y < WIDTHS["M2"]:
+                return False
+            if gap_x > 0 and gap_y > 0 and gap_x * gap_x + gap_y * gap_y < M2_CORNER * M2_CORNER:
+                return False
+        return True
+
+    def v1_clear(self, rect):
+        """Tell whether a V1 cut keeps its spacing to every other cut, of any net"""
+        for layer, shape, _ in self.around(rect, V1_SPACING):
+            if layer == "V1" and shape != rect:
+                gap_x = max(0, rect[0] - shape[2], shape[0] - rect[2])
+                gap_y = max(0, rect[1] - shape[3], shape[1] - rect[3])
+                if gap_x * gap_x + gap_y * gap_y < V1_SPACING * V1_SPACING:
+                    return False
+        return True
+
+
+def in_pin_points(rects, track_ys):
+    """VIA12 points on M2 tracks where a whole pad lies inside one M1 rectangle of a pin, in DEF units"""
+    points = []
+    for rect in rects:
+        if rect[2] - rect[0] < VIA12_WIDTH[0]:
+            continue
+        x = (rect[0] + rect[2]) // 2
+        for y in track_ys(rect[1] + VIA12_WIDTH[1] // 2, rect[3] - VIA12_WIDTH[1] // 2):
+            points.append((x, y))
+    return points
+
+
+# Widths of a VIA12's M1 pad in DEF units: across and along the M1 pin
+VIA12_WIDTH = (18, 22)
+
+
+def plan_point(occupancy, net, x, y, track_start, track_step):
+    """Return the M2 and V1 shapes of a planned VIA12 at a point, or None where they break a spacing
+
+    Its M2 runs from the pad to the nearest M3 track where the point is off them, and is at least 0.037 um long
+    everywhere, the M2 minimum area, since the pad alone is below it. The M2 is a path from 'left' to 'right' at the
+    point's height, with the half-width extension at both ends.
+    """
+    half = WIDTHS["M2"] // 2
+    cut = (x - 9, y - 9, x + 9, y + 9)
+    if not occupancy.v1_clear(cut):
+        return None
+    offset = (x - track_start) % track_step
+    if not offset:
+        options = [(x - 10, x + 10, None)]
+    else:
+        options = [(min(track, x - 5), max(track, x + 5), track)
+                   for track in sorted((x - offset, x - offset + track_step), key=lambda t: abs(t - x))]
+    for left, right, track in options:
+        wire = (left - half, y - half, right + half, y + half)
+        if occupancy.m2_clear(wire, net):
+            return {"track": track, "left": left, "right": right, "shapes": [("M2", wire), ("V1", cut)]}
+    return None
+
+
+def kept_access(occupancy, net, x, y, track_start, track_step):
+    """Return the M2 of a kept A0 VIA12, or None where every form breaks a spacing
+
+    Off the M3 tracks the M2 runs from the pad to the nearest track; on a track it is a bar of at least 0.037 um
+    around the pad, since the pad alone is below the M2 minimum area and the router may land a VIA23 on it.
+    """
+    half = WIDTHS["M2"] // 2
+    offset = (x - track_start) % track_step
+    if offset:
+        options = [(min(track, x - 5), max(track, x + 5))
+                   for track in sorted((x - offset, x - offset + track_step), key=lambda t: abs(t - x))]
+    else:
+        options = [(x - 10, x + 10), (x - 14, x + 5), (x - 5, x + 14)]
+    for left, right in options:
+        wire = (left - half, y - half, right + half, y + half)
+        if occupancy.m2_clear(wire, net):
+            return {"left": left, "right": right, "shapes": [("M2", wire)]}
+    return None
+
+
+def access_cells(args, head, keep, held):
     """Give each cell on a listed net a master copy in which the listed pins keep M1 as A0 drew it
 
     A pin with A0 VIA12s is reached on the M2 pads of those vias, which stay in the database, and a pin with M2 shapes
-    of its own on those. A pad off the M3 tracks keeps the A0 M2 wire to the nearest track. A pin without either, or
-    one that the router cannot reach so, keeps only the M1 where a new VIA12 pad fits whole, and its A0 VIA12s go. Its M1, and the vias' M1 pads and cuts, become obstructions. Any other pin keeps only the M1
-    where a whole VIA12 pad fits inside it.
+    of its own on those. A pad off the M3 tracks keeps the A0 M2 wire to the nearest track. Any other pin, or one that
+    the router could not reach so, takes a planned VIA12: a point on an M2 track where the whole pad lies inside the
+    pin's M1 and keeps the M2 and V1 spacings to the wiring of every other net (the held A0 wiring, the kept A0 vias
+    and the vias planned before it), with an M2 wire to the nearest M3 track where the point is off them. The pin is
+    then reached on that via's M2, and its M1 and the via's cut become obstructions. Each failure of the router on a
+    pin (a 'skip' line of the pin modes) moves it to its next clear point. A pin without one keeps its whole shapes,
+    and the M1 check of the ECO stage then shows any pad that reaches past it.
     """
     routed = set(read_names(args.nets))
     pins = {}
+    net_of = {}
     for statement in keep:
         if net_name(statement) not in routed:
             continue
@@ -375,133 +512,198 @@ def access_cells(args, head, keep):
         for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text):
             if inst != "PIN":
                 pins.setdefault(inst, set()).add(pin)
+                net_of[f"{inst}/{pin}"] = net_name(statement)
     kept_vias = {}
     for line in open(args.vias):
         words = line.split()
         if words[:1] != ["via"] or len(words) != 6:
             fail(f"{args.vias}: cannot read '{line.strip()}'")
         kept_vias.setdefault(words[1], []).append(tuple(int(value) for value in words[2:6]))
-    net_of = {}
-    for statement in keep:
-        if net_name(statement) in routed:
-            text = " ".join(line.strip() for line in statement).partition("+")[0]
-            for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text):
-                net_of[f"{inst}/{pin}"] = net_name(statement)
     half = WIDTHS["M2"] // 2
     pads = [(net_of.get(key), (x - 14, y - half, x + 14, y + half)) for key, vias in kept_vias.items()
             for x, y, _, _ in vias]
-    modes = {}
+    skips = {}
     if args.pin_modes:
         for line in open(args.pin_modes):
             words = line.split()
-            if len(words) != 2 or words[0] not in ("inside", "whole"):
-                if words:
-                    fail(f"{args.pin_modes}: cannot read '{line.strip()}'")
+            if not words:
                 continue
-            modes[words[1].replace("\\", "")] = words[0]
-    # A pin whose A0 M2 wire also joined a pad that another net holds in B0 has no way out along it, so it takes a new
-    # VIA12 inside the pin.
+            if len(words) != 3 or words[0] != "skip" or not words[2].isdigit():
+                fail(f"{args.pin_modes}: cannot read '{line.strip()}'")
+            skips[words[1].replace("\\", "")] = int(words[2])
+    # A pin whose A0 M2 wire also joined a pad that another net holds in B0 has no way out along it, so it takes a
+    # planned VIA12.
+    no_way_out = set()
     for key, vias in kept_vias.items():
         for x, y, left, right in vias:
             if any(net != net_of.get(key) and near((left, y - half, right, y + half), pad, 1) for net, pad in pads):
-                modes.setdefault(key.replace("\\", ""), "inside")
+                no_way_out.add(key.replace("\\", ""))
     tracks = [line.split() for line in head if re.match(r"TRACKS X \d+ DO \d+ STEP \d+ LAYER M3 ;", line)]
     if len(tracks) != 1:
         fail(f"{len(tracks)} vertical M3 track patterns, one expected")
     track_start, track_step = int(tracks[0][2]), int(tracks[0][6])
-    via_wires = []
-    macros = read_macros(args.cell_lef)
+    m2_tracks = [tuple(int(line.split()[index]) for index in (2, 4, 6)) for line in head
+                 if re.match(r"TRACKS Y -?\d+ DO \d+ STEP \d+ LAYER M2 ;", line)]
+    if not m2_tracks:
+        fail("no horizontal M2 track pattern")
 
-    lef = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', ""]
+    def track_ys(low, high):
+        found = set()
+        for start, count, step in m2_tracks:
+            first = max(0, -(-(low - start) // step))
+            for k in range(first, count):
+                y = start + k * step
+                if y > high:
+                    break
+                found.add(y)
+        return sorted(found)
+
+    macros = read_macros(args.cell_lef)
     start = next(i for i, line in enumerate(head) if line.startswith("COMPONENTS "))
     end = next(i for i, line in enumerate(head) if line.startswith("END COMPONENTS"))
-    counts = {"vias": 0, "m2": 0, "inside": 0, "whole": 0, "wires": 0, "dropped": 0}
-    renamed = 0
-    found = set()
+    cells = {}
     for index in range(start + 1, end):
         match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", head[index])
         if not match or match.group(1) not in pins:
             continue
         inst, master = match.group(1), match.group(2)
-        place = (int(match.group(3)), int(match.group(4)))
-        orient = match.group(5)
-        found.add(inst)
         if master not in macros:
             fail(f"{inst} is a {master}, which no cell LEF holds")
+        cells[inst] = (index, master, (int(match.group(3)), int(match.group(4))), match.group(5))
+    if set(pins) - set(cells):
+        fail(f"{len(set(pins) - set(cells))} cells of the listed nets are not placed in COMPONENTS, "
+             f"for example {sorted(set(pins) - set(cells))[0]}")
+    missing = sorted(set(kept_vias) - {f"{inst}/{pin}" for inst in pins for pin in pins[inst]})
+    if missing:
+        fail(f"{len(missing)} pins with kept A0 vias are on no listed net, for example {missing[0]}")
+
+    # Decide each pin's form: its A0 VIA12s or own M2 first, then its clear points in turn
+    forms = {}
+    planned = []
+    for inst in sorted(pins):
+        _, master, place, orient = cells[inst]
+        block, width, height = macros[master]
+        for pin in sorted(pins[inst]):
+            key = f"{inst}/{pin}"
+            plain = key.replace("\\", "")
+            shapes = pin_shapes(block, pin)
+            has_m2 = any(layer == "M2" for layer, _ in shapes)
+            first = 1 if (kept_vias.get(key) and plain not in no_way_out) or (has_m2 and not kept_vias.get(key)) else 0
+            skip = skips.get(plain, 0)
+            if first and skip == 0:
+                forms[key] = ("via",)
+            else:
+                m1 = [to_global(rect, place, orient, width, height) for layer, rect in shapes if layer == "M1"]
+                planned.append((key, skip - first, in_pin_points(m1, track_ys)))
+    occupancy = Occupancy()
+    for layer, rect, net in held:
+        occupancy.add(layer, rect, net)
+    for key, vias in kept_vias.items():
+        if forms.get(key) == ("via",):
+            for x, y, _, _ in vias:
+                occupancy.add("M2", (x - 14, y - half, x + 14, y + half), net_of[key])
+                occupancy.add("V1", (x - 9, y - 9, x + 9, y + 9), net_of[key])
+    # Each kept A0 VIA12 takes its M2 first, then the pins with the fewest clear points choose theirs
+    bars = {}
+    for key in sorted(kept_vias):
+        if forms.get(key) != ("via",):
+            continue
+        for x, y, _, _ in kept_vias[key]:
+            shapes = kept_access(occupancy, net_of[key], x, y, track_start, track_step)
+            bars[(key, x, y)] = shapes
+            if shapes:
+                for layer, rect in shapes["shapes"]:
+                    occupancy.add(layer, rect, net_of[key])
+                pads.append((net_of[key], shapes["shapes"][0][1]))
+    ranked = []
+    for key, skip, points in planned:
+        clear = [point for point in points if plan_point(occupancy, net_of[key], *point, track_start, track_step)]
+        ranked.append((len(clear), key, skip, points))
+    blocked = []
+    for _, key, skip, points in sorted(ranked):
+        clear = []
+        for point in points:
+            shapes = plan_point(occupancy, net_of[key], *point, track_start, track_step)
+            if shapes:
+                clear.append((shapes["track"] is not None, point, shapes))
+        clear.sort(key=lambda item: (item[0], item[1][1], item[1][0]))
+        if skip < len(clear):
+            _, point, shapes = clear[skip]
+            forms[key] = ("plan", point, shapes)
+            for layer, rect in shapes["shapes"]:
+                occupancy.add(layer, rect, net_of[key])
+            pads.append((net_of[key], shapes["shapes"][0][1]))
+        else:
+            forms[key] = ("whole",)
+            blocked.append(f"{key} ({len(points)} in-pin points, {len(clear)} clear)")
+
+    lef = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', ""]
+    counts = {"vias": 0, "m2": 0, "planned": 0, "whole": 0, "wires": 0, "bare": 0, "dropped": 0}
+    via_wires = []
+    renamed = 0
+    for inst in sorted(pins, key=lambda name: cells[name][0]):
+        index, master, place, orient = cells[inst]
         block, width, height = macros[master]
         ports = {}
         obstructions = []
         for pin in sorted(pins[inst]):
+            key = f"{inst}/{pin}"
             shapes = pin_shapes(block, pin)
             m1 = [rect for layer, rect in shapes if layer == "M1"]
             m2 = [rect for layer, rect in shapes if layer == "M2"]
-            vias = kept_vias.get(f"{inst}/{pin}", [])
-            mode = modes.get(f"{inst}/{pin}".replace("\\", ""), "via" if vias or m2 else "inside")
-            if mode != "via":
-                via_wires += [f"drop {inst}/{pin} {x} {y}" for x, y, _, _ in vias]
-            if mode == "whole":
+            vias = kept_vias.get(key, [])
+            form = forms[key]
+            if form[0] != "via":
+                via_wires += [f"drop {key} {x} {y}" for x, y, _, _ in vias]
+                counts["dropped"] += len(vias)
+            if form[0] == "whole":
                 counts["whole"] += 1
                 continue
-            if mode == "via":
-                ports[pin] = [("M2", rect) for rect in m2]
-                obstructions += [("M1", rect) for rect in m1]
-                for x, y, left, right in vias:
-                    local = to_local(x, y, place, orient, width, height)
-                    ports[pin].append(("M2", shift(VIA12_M2, *local)))
-                    obstructions += [("M1", shift(VIA12_M1, *local)), ("V1", shift(VIA12_V1, *local))]
-                    # Reach an M2 pad off the M3 tracks along the A0 wire to the nearest track, since the router finds
-                    # no access point on the pad alone. That wire was A0 metal, and it stays.
-                    offset = (x - track_start) % track_step
-                    if offset:
-                        track = None
-                        for candidate in (x - offset, x - offset + track_step):
-                            wire = (min(candidate, x) - half, y - half, max(candidate, x) + half, y + half)
-                            if (left <= wire[0] and wire[2] <= right
-                                    and not any(net != net_of.get(f"{inst}/{pin}") and near(wire, pad, WIDTHS["M2"])
-                                                for net, pad in pads)):
-                                track = candidate
-                                pads.append((net_of.get(f"{inst}/{pin}"), wire))
-                                break
-                        if track is not None:
-                            corners = [to_local(track - half if track < x else track + half, y - half, place, orient, width, height),
-                                       to_local(x, y + half, place, orient, width, height)]
-                            ports[pin].append(("M2", (min(c[0] for c in corners), min(c[1] for c in corners),
-                                                      max(c[0] for c in corners), max(c[1] for c in corners))))
-                            via_wires.append(f"wire {inst}/{pin} {x} {y} {track}")
-                            counts["wires"] += 1
-                counts["vias" if vias else "m2"] += 1
-            else:
-                inside = []
-                for rect in m1:
-                    low, high = rect[1] - VIA12_M1[1], rect[3] - VIA12_M1[3]
-                    if high - low >= 0.002 - 1e-9:
-                        inside.append(("M1", (rect[0], low, rect[2], high)))
-                if not inside:
-                    counts["whole"] += 1
+            ports[pin] = [("M2", rect) for rect in m2]
+            obstructions += [("M1", rect) for rect in m1]
+            if form[0] == "plan":
+                (x, y), shapes = form[1], form[2]
+                local = to_local(x, y, place, orient, width, height)
+                corners = [to_local(shapes["left"] - half, y - half, place, orient, width, height),
+                           to_local(shapes["right"] + half, y + half, place, orient, width, height)]
+                ports[pin].append(("M2", (min(c[0] for c in corners), min(c[1] for c in corners),
+                                          max(c[0] for c in corners), max(c[1] for c in corners))))
+                obstructions.append(("V1", shift(VIA12_V1, *local)))
+                via_wires.append(f"plan {key} {x} {y} {shapes['left']} {shapes['right']}")
+                counts["wires"] += 1
+                counts["planned"] += 1
+                continue
+            for x, y, left, right in vias:
+                local = to_local(x, y, place, orient, width, height)
+                ports[pin].append(("M2", shift(VIA12_M2, *local)))
+                obstructions += [("M1", shift(VIA12_M1, *local)), ("V1", shift(VIA12_V1, *local))]
+                # The M2 of the kept via: to the nearest M3 track off the tracks, else a bar of the minimum area
+                shapes = bars[(key, x, y)]
+                if shapes is None:
+                    counts["bare"] += 1
                     continue
-                ports[pin] = inside + [("M2", rect) for rect in m2]
-                obstructions += [("M1", rect) for rect in m1]
-                counts["inside"] += 1
-                counts["dropped"] += len(vias)
+                corners = [to_local(shapes["left"] - half, y - half, place, orient, width, height),
+                           to_local(shapes["right"] + half, y + half, place, orient, width, height)]
+                ports[pin].append(("M2", (min(c[0] for c in corners), min(c[1] for c in corners),
+                                          max(c[0] for c in corners), max(c[1] for c in corners))))
+                via_wires.append(f"bar {key} {x} {y} {shapes['left']} {shapes['right']}")
+                counts["wires"] += 1
+            counts["vias" if vias else "m2"] += 1
         copy = f"ECO_{renamed}_{master}"
         lef += copy_macro(block, copy, ports, obstructions) + [""]
         head[index] = head[index].replace(f" {master} ", f" {copy} ", 1)
         renamed += 1
-    if set(pins) - found:
-        fail(f"{len(set(pins) - found)} cells of the listed nets are not placed in COMPONENTS, "
-             f"for example {sorted(set(pins) - found)[0]}")
-    missing = sorted(set(kept_vias) - {f"{inst}/{pin}" for inst in pins for pin in pins[inst]})
-    if missing:
-        fail(f"{len(missing)} pins with kept A0 vias are on no listed net, for example {missing[0]}")
     lef.append("END LIBRARY")
     with open(args.out_lef, "w") as file:
         file.write("\n".join(lef) + "\n")
     with open(args.via_wires, "w") as file:
         file.write("".join(line + "\n" for line in via_wires))
     print(f"eco_def: {renamed} cells take master copies in {args.out_lef}: {counts['vias']} pins reached on their "
-          f"A0 VIA12s, {counts['m2']} on their own M2, {counts['inside']} with a new VIA12 inside the pin, "
-          f"{counts['whole']} with their whole shapes; {counts['wires']} A0 M2 wires kept to reach pads off the M3 tracks, "
-          f"{counts['dropped']} A0 VIA12s dropped")
+          f"A0 VIA12s, {counts['m2']} on their own M2, {counts['planned']} on a planned VIA12 inside the pin, "
+          f"{counts['whole']} with their whole shapes; {counts['wires']} M2 wires on kept and planned vias to an M3 track "
+          f"or of the minimum area, {counts['bare']} kept vias without one, {counts['dropped']} A0 VIA12s dropped")
+    for item in blocked:
+        print(f"eco_def: no clear in-pin point left for {item}; the pin keeps its whole shapes")
     return head
 
 
@@ -539,6 +741,32 @@ def trim_nets(args, statements, routed):
         file.write("set eco_wires {\n" + "\n".join(entries) + "\n}\n")
 
 
+def supply_m2(head):
+    """Return the M2 wire segments of the special nets, as (layer, rectangle, net)"""
+    try:
+        start = next(i for i, line in enumerate(head) if line.startswith("SPECIALNETS "))
+        end = next(i for i, line in enumerate(head) if line.startswith("END SPECIALNETS"))
+    except StopIteration:
+        fail("no SPECIALNETS section")
+    shapes = []
+    for statement in " ".join(head[start + 1:end]).split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        name = words[1]
+        for match in re.finditer(r"(?:ROUTED|NEW) M2 (\d+)((?: \+ \w+ \w+)*) \( (-?\d+) (-?\d+)(?: -?\d+)? \) \( (\S+) (\S+)(?: -?\d+)? \)",
+                                 statement):
+            width = int(match.group(1))
+            x1, y1 = int(match.group(3)), int(match.group(4))
+            x2 = x1 if match.group(5) == "*" else int(match.group(5))
+            y2 = y1 if match.group(6) == "*" else int(match.group(6))
+            half = width // 2
+            shapes.append(("M2", (min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half), name))
+    if not shapes:
+        fail("the special nets have no M2 wire segment")
+    return shapes
+
+
 def hold(args):
     routed = set(read_names(args.nets))
     lines = open(args.input).read().split("\n")
@@ -548,6 +776,11 @@ def hold(args):
     keep = []
     special = []
     shapes = 0
+    # The held wiring that a planned VIA12 keeps clear of: M2 and V1 of every held net, and the supply nets' M2
+    held = None
+    if args.cell_lef:
+        vias = read_vias(args.tech_lef)
+        held = supply_m2(head)
     for statement in statements:
         name = net_name(statement)
         if name in routed:
@@ -563,12 +796,15 @@ def hold(args):
             continue
         parts = special_wiring(name, items)
         shapes += len(parts)
+        if held is not None:
+            for tokens in items:
+                held.extend((layer, rect, name) for layer, rect in item_shapes(name, tokens, vias) if layer in ("M2", "V1"))
         special.append([f"    {connections}"] + [f"      {part}" for part in parts] + ["      ;"])
     if routed:
         fail(f"{len(routed)} listed nets are not in {args.input}, for example {sorted(routed)[0]}")
 
     if args.cell_lef:
-        head = access_cells(args, head, keep)
+        head = access_cells(args, head, keep, held)
 
     try:
         start = next(i for i, line in enumerate(head) if line.startswith("SPECIALNETS "))
@@ -639,16 +875,16 @@ def main():
     hold_command.add_argument("--cell-lef", nargs="*", default=[], help="cell LEFs of the kit")
     hold_command.add_argument("--out-lef", help="LEF of the master copies")
     hold_command.add_argument("--vias", help="file of 'via INSTANCE/PIN X Y': A0 VIA12s that stay")
-    hold_command.add_argument("--pin-modes", help="file of 'inside INSTANCE/PIN' or 'whole INSTANCE/PIN': pins that "
-                              "take a new VIA12 inside the pin or anywhere on it")
+    hold_command.add_argument("--pin-modes", help="file of 'skip INSTANCE/PIN N': pins whose access the router failed "
+                              "on N times, which move to their next clear point")
     hold_command.add_argument("--via-wires", help="output: A0 M2 wires kept from a via pad to an M3 track")
     hold_command.add_argument("--trim", help="file of 'cut NET PIN LAYER X1 Y1 X2 Y2' for the pins a held net loses "
                               "and 'pin NET PIN LAYER X1 Y1 X2 Y2' for those it keeps")
-    hold_command.add_argument("--tech-lef", help="technology LEF, for the via shapes")
+    hold_command.add_argument("--tech-lef", help="technology LEF, for the via shapes of trimmed and held nets")
     hold_command.add_argument("--trimmed-wires", help="output: Tcl list of the trimmed nets' routing")
     args = parser.parse_args()
-    if args.function is hold and args.cell_lef and not (args.out_lef and args.vias and args.via_wires):
-        parser.error("--cell-lef needs --out-lef, --vias and --via-wires")
+    if args.function is hold and args.cell_lef and not (args.out_lef and args.vias and args.via_wires and args.tech_lef):
+        parser.error("--cell-lef needs --out-lef, --vias, --via-wires and --tech-lef")
     if args.function is hold and args.trim and not (args.tech_lef and args.trimmed_wires):
         parser.error("--trim needs --tech-lef and --trimmed-wires")
     args.function(args)

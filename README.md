@@ -23,6 +23,15 @@ folder in 3 h 24 min at 8 threads (runs/release.rst):
   finds every front-end layer equal and fails on M1, and signoff's frozen check stays open on M1 (signoff/pending):
   SIGNOFF OPEN, and SIGNOFF FAIL with `--release`, whose bars allow no open item.
 
+Release 1.1, which is to close that miss, is not made yet. The work towards it on main (runs/eco_b0.rst, section M1
+at its cause) found the miss's cause pin by pin: every one of the 18 pads sits on a pin's 0.018 um horizontal bar, one
+pitch off the pin's upright strip, where the kit masters let the router reach the pin, while each pin had clear points
+on its strip. The ECO now gives every pin of a changed net one access on M2, its A0 VIA12 or a VIA12 planned inside the
+pin, and that route converges with M1 equal to A0 (GDS XOR 0 on M1 and every front-end layer, run 4 there). It leaves
+20 spacing items against the held A0 wiring, and the whole-database repair route that fixes them routes the cluster
+tie net spare_40_low again, with 23 pads on bars (run 3). Main's B0 therefore stands at 23 pads until that repair is
+replaced, and release 1.0 stays the release.
+
 The figures of this README come from these runs:
 
 * Release run (runs/release.rst): `make signoff` of commit d61f68a from an empty build folder in a clean clone, then
@@ -62,7 +71,7 @@ commit b12d8fe). The A0 rows of runs 3 and 4 are the same layout.
 | spares | >= 2% of cell area, every type within 25 um | 3.22% of cell area; farthest core point 24.5 um (SDFHx1, south-west corner) | 774e465, run 3 | met |
 | routing layers | signal on M1 to M7 | M2 to M7, 0 router violations, 0 opens and shorts | 774e465, run 3 | met |
 | static IR drop | <= 3% per rail | 1.85% on VSS (lane 1's working bank), 1.04% on VDD (lane 2's) | 774e465, run 3 | met |
-| clock slew | 60 ps at TT (sign-off limit) | 55.1 ps worst, 0 of 11,794 pins over; skew 41 ps, port register skew 20 ps | 774e465, run 3 | met |
+| clock slew | 60 ps at TT (sign-off limit) | 55.1 ps worst, 0 of 11,794 pins over; skew 41 ps, port register skew 20 ps; cause: a 104 um leaf of the capacity unit's gated clock (runs/closure.rst) | 774e465, run 3 | met |
 | DRC, LVS | no class beyond a stock block's; clean | 0 judged DRC markers, LVS passes (SRAMs as black boxes) | 774e465, run 3 | met |
 | power | estimate | 92.6 mW at TT on the workload, 61.3 mW of it in the macros (typical-only views, an estimate) | 774e465, run 3 | - |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 | 3b3bc3a, run 3 | met |
@@ -70,7 +79,7 @@ commit b12d8fe). The A0 rows of runs 3 and 4 are the same layout.
 | sign-off, A0 | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, record 17 of 17, also with --release; lock, frozen, antenna, rebuilt, levels and faults not applicable | d61f68a, release run (also 3f92160, run 4; 7beacd8, run 3) | met |
 | B0 changes | each at most 30 gates, spares only | 12 and 4 gates, all A0 spares at their A0 places; 602,528 components keep master and place | 3f92160, run B0 | met |
 | B0 front-end layers | GDS XOR 0 | 0 on well, fin, gate, gcut, active, nselect, pselect, LIG, LISD and V0 | 3f92160, run B0 | met |
-| B0 M1 | GDS XOR 0 | 18 differences, new VIA12 pads 0.011 um past their pins (0.0036 um2 in all) | 3f92160, run B0 | open |
+| B0 M1 | GDS XOR 0 | release 1.0: 18 differences, new VIA12 pads 0.011 um past their pins (0.0036 um2 in all); main: 23 pads on spare_40_low after the repair route, 0 differences without it but 20 routing items open (runs/eco_b0.rst runs 3 and 4) | 3f92160, run B0; main, runs 3 and 4 of runs/eco_b0.rst | open |
 | B0 scan | every chain shifts at its new length | chain 3 at 1,579 flops, chains 1,578 or 1,579 and 241; 0 mismatches | 3f92160, run B0 | met |
 | B0 spares | every type within 25 um with the used spares out | 24.5 um (SDFHx1) | 3f92160, run B0 | met |
 | B0 timing | setup and hold >= 0 in every mode and corner | func setup +9.8 ps SS, hold +4.5 ps FF, shift setup +415 ps; the changed endpoints +109 ps setup, +15.3 ps hold | 3f92160, run B0 | met |
@@ -99,7 +108,7 @@ the ECO flow. The plan, section RTL freeze, holds the same figures.
 | tb/, tests/ | top-level testbench, unit and engine benches, four-state reset simulation, vectors in tests/cases |
 | constraints/ | SDC for the func and shift modes |
 | flow/, Makefile | Yosys synthesis and the OpenROAD flow library: setup, floorplan, grid, pins, scan, spares, placement, clock, routing, fill and final views, hand-off views (`make views`), the B0 ECO |
-| scripts/ | the project's own checks: floorplan and pins, spares, SLVT share, SRAM input hold, scan shift, B0 hooks, B0 gate count, GDS layer XOR; the IR feed-point generator |
+| scripts/ | the project's own checks: floorplan and pins, spares, SLVT share, SRAM input hold, scan shift, B0 hooks, B0 gate count, GDS layer XOR; the IR feed-point generator; the B0 ECO's DEF tools (eco_def.py, and eco_pads.py, which lists new VIA12 pads past their pins and rerouted A0 nets); the clock-slew report (clock_slew.tcl) |
 | eco/ | the B0 RTL patch and the make fragments that apply it and run the B0 ECO |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | table of runs and a record of each run that decided something |
@@ -139,11 +148,13 @@ parent and compares its boundary slack with the flat block's.
 ## Open items and known weaknesses
 
 * B0 is not signed off, and ships in release 1.0 with this listed miss. M1 differs from A0 in 18 new VIA12 pads that
-  reach 0.011 um past their pins (best figure: 0.0036 um2 in all, every front-end layer 0). The routes that
-  keep every A0 VIA12 (master copies of the cells on the changed nets, reached only on A0 vias or inside pins) end at
-  one M2 short on this database, and the ECO falls back to the kit's masters (runs/eco_b0.rst). Earlier attempts were
-  a route of the whole database (77 differences), M1 obstructions around the pins (did not converge) and the router's
-  via-in-pin option on the whole database (DRT-1231 on untouched pins).
+  reach 0.011 um past their pins (best figure of a routed-clean database: 0.0036 um2 in all, every front-end layer 0),
+  each on a pin's horizontal bar (runs/eco_b0.rst has the table). On main, the route of the changed nets with planned
+  VIA12s keeps M1 exactly but leaves 19 corner spacings and 1 M2 minimum area against held A0 wiring, which its
+  router does not see; the whole-database repair route then routes spare_40_low again with 23 pads past their pins.
+  Earlier attempts were a route of the whole database (77 differences), M1 obstructions around the pins (did not
+  converge), the router's via-in-pin option on the whole database (DRT-1231 on untouched pins), master copies with
+  the router's own in-pin access (one M2 short) and the kit's masters (18 pads).
 * signoff's frozen check counts every new VIA12 as an M1 change, also where its pad lies inside the pin, so its M1 item
   stays open for any spare-cell ECO on this kit. The GDS layer XOR (scripts/xor_gds.py) judges the M1 geometry.
 * The B0 ECO's repair route needs about 20 GB and A0's detailed route 19 GB: `make signoff` needs the machine to
@@ -160,3 +171,6 @@ parent and compares its boundary slack with the flat block's.
   inside. The integration notes tell a parent to keep that margin or to time the boundary flat. Flat timing with a
   parent has not been run. Every figure that rests on the SRAMs' typical-only view is an estimate.
 * The static drop rests on the parent's M8 rows 40 um apart, as the integration notes assume.
+* Clock pins that the clock-slew item does not judge read above its 60 ps at TT: lane 0's clock-gate input 72.6 ps and
+  the work-bank SRAMs' clock pins up to 100 ps, within their Liberty limit of 227 ps (scripts/clock_slew.tcl,
+  runs/closure.rst). The worst register pin has 4.9 ps of margin; a derivative should bound the tree's sink clusters.
