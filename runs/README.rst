@@ -208,3 +208,23 @@ macros. A dash means that the stage does not give the figure.
      - 0 judged
      - 17,056
      - release.rst
+   * - B0 ECO with planned VIA12s, runs 1 to 4 on a rebuilt A0 (byte for byte release 1.0's)
+     - 07b5697 (runs 3 and 4; runs 1 and 2 with the faults named in the record)
+     - B0 ECO stage; run 3 GDS XOR (23 M1 differences) and gate count; run 4 GDS XOR (0) and signoff --only routing (20 items)
+     - -
+     - -
+     - -
+     - -
+     - run 3: 0 router violations; run 4: 20 routing items
+     - -
+     - eco_b0.rst
+   * - clock slew cause on the rebuilt A0
+     - 07b5697
+     - scripts/clock_slew.tcl on the final database at TT
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - closure.rst

@@ -206,7 +206,7 @@ plan finds clear.
    * - 3: kept vias also carry minimum-area M2
      - attempt 3 routed, 0 violations (173 s)
      - 93 after the first pass, 9 minimum-area pads on spare_40_low after the second, 0 after the sixth; 15 min
-     - 23, all on spare_40_low; 17
+     - 23, all on spare_40_low (GDS XOR: 23 M1 differences, 0.0041 um2; front-end layers 0); 17
    * - 4: as 3, without the repair route
      - attempt 3 routed, 0 violations
      - not run
@@ -226,7 +226,8 @@ The repair route is a detailed route of the whole database from the A0 guides: i
 nothing changed, and where it does change a net it reaches that net's pins by the kit's own access, on the bars. In
 run 3 that was the tie net spare_40_low, one of the nets of run 4's violations, which it routed again with 23 pads on
 bars, and 17 A0 nets near the changes. The committed script is run 3's: its repair route ends with 0 router violations, and its M1 miss is 23 pads
-on one net (`signoff run` was not run on it). Two fixes are left for the next run, each aimed at that cause:
+on one net. On run 3's database count_eco_gates.py passes (12 and 4 gates, all spares at their A0 places); the
+other B0 checks and `signoff run` were not run on it. Two fixes are left for the next run, each aimed at that cause:
 
 * Keep spare_40_low's A0 wiring and cut only its branches to the used pins, so that it is not routed again at all
   (scripts/eco_def.py already trims a held net, and fails if the cut leaves the tie net in pieces).
