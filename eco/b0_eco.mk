@@ -9,7 +9,7 @@ B0_REPORTS := $(B0_BUILD)/reports
 B0_THREADS ?= $(THREADS)
 B0_OPENROAD = openroad -exit -no_init -threads $(B0_THREADS)
 
-.PHONY: b0-synth b0-design b0-eco b0-gds b0-count b0-xor b0-scan-shift b0-floorplan b0-spares b0-checks b0-signoff
+.PHONY: b0-synth b0-design b0-eco b0-gds b0-count b0-xor b0-pads b0-scan-shift b0-floorplan b0-spares b0-checks b0-signoff
 
 # Resynthesize the patched RTL with the flow's own script
 b0-synth: $(B0_SYNTH)
@@ -38,7 +38,7 @@ $(B0_BUILD)/design.json: $(B0_STAMPS)/design $(B0_RTL)/.patched $(B0_TB)
 # Make the two changes from spares on the routed A0 database and route the touched nets
 b0-eco: $(B0_DB)
 
-$(B0_STAMPS)/eco: FORCE $(B0_A0)/6_final.odb $(B0_SYNTH) flow/eco_b0.tcl flow/eco_route_b0.tcl scripts/eco_def.py $(SETUP) $(SDC)
+$(B0_STAMPS)/eco: FORCE $(B0_A0)/6_final.odb $(B0_SYNTH) flow/eco_b0.tcl flow/eco_route_b0.tcl flow/eco_check_b0.tcl scripts/eco_def.py $(SETUP) $(SDC)
 	$(content_stamp)
 
 $(B0_DB): $(B0_STAMPS)/eco
@@ -72,6 +72,11 @@ b0-count: $(B0_DB)
 b0-xor: $(B0_BUILD)/6_final.gds
 	python3 scripts/xor_gds.py $(B0_A0)/6_final.gds $(B0_BUILD)/6_final.gds --report $(B0_REPORTS)/xor.txt
 
+# List every new VIA12 pad of B0 and fail if one reaches past the M1 of its pin and of A0
+b0-pads: $(B0_DB)
+	python3 scripts/eco_pads.py pads $(B0_A0)/6_final.def $(B0_BUILD)/6_final.def --cell-lef $(CELL_LEF) $(MACRO_LEF) \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --out $(B0_REPORTS)/pads.txt --fail-on-pads
+
 # Shift every chain of the B0 netlist
 b0-scan-shift: $(B0_DB)
 	python3 scripts/scan_shift.py --build $(B0_BUILD)/scan_shift $(B0_BUILD)/6_final.v
@@ -90,7 +95,7 @@ b0-spares: $(B0_DB)
 # Run every own B0 check, then the B0 sign-off
 b0-checks:
 	@status=0; \
-	for check in b0-count b0-xor b0-scan-shift b0-floorplan b0-spares; do \
+	for check in b0-count b0-xor b0-pads b0-scan-shift b0-floorplan b0-spares; do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "=== $$check FAILED"; status=1; }; \
 	done; \

@@ -907,84 +907,286 @@ write_def $output_root.edit.def
 set mode_file $output_root.pin_modes
 close [open $mode_file w]
 set pin_modes [dict create]
+# Keep-outs: boxes on a layer where the check of the spliced routing found a violation away from the changed pins
+set keepout_file $output_root.keepouts
+close [open $keepout_file w]
+set keepouts {}
 set max_attempts 8
 # When that does not converge, the last attempt routes with the cells' own masters and drops the kept vias, so that
 # B0 is routed whatever M1 then shows, and the M1 check below reports it.
-set start [clock seconds]
 set plain 0
-for {set attempt 1} {1} {incr attempt} {
-  set route_log $::env(GRE_LOGS)/6_eco_route_$attempt.log
-  if {$plain} {
-    puts [exec python3 $flow_root/scripts/eco_def.py hold $output_root.edit.def $route_list $output_root.hold.def]
-    set masters ""
-  } else {
-    puts [exec python3 $flow_root/scripts/eco_def.py hold $output_root.edit.def $route_list $output_root.hold.def \
-      --cell-lef {*}$cell_lefs --tech-lef $tech_lef --out-lef $output_root.eco.lef --vias $output_root.vias \
-      --pin-modes $mode_file --via-wires $output_root.via_wires]
-    set masters $output_root.eco.lef
-  }
-  file delete $report_dir/eco_b0_route.drc.rpt
-  if {![catch {exec env GRE_INPUT=$output_root.hold.def GRE_OUTPUT=$output_root.routed.def GRE_ECO_LEF=$masters \
-    openroad -exit -no_init -log $route_log $flow_root/flow/eco_route_b0.tcl > /dev/null}]} {
-    puts "eco: attempt $attempt routed"
-    break
-  }
-  if {$plain} {
-    error "eco: the route of the changed nets failed, see $route_log"
-  }
-  set file [open $route_log]
-  set text [read $file]
-  close $file
-  set failed {}
-  foreach {match pin} [regexp -all -inline {No access point for (\S+) } $text] {
-    lappend failed [string map {\\ {}} $pin]
-  }
-  set access [llength $failed]
-  foreach {match list} [regexp -all -inline {Valid access pattern combination not found for\s*\n((?:[^\[\n][^\n]*\n)+)} $text] {
-    foreach name [split [string trim $list] \n] {
-      set inst [$block findInst [string trim $name]]
-      if {$inst eq "NULL"} {
-        error "eco: the router names an unknown cell $name"
-      }
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [dict exists $touched [[$iterm getNet] getName]]} {
-          lappend failed [string map {\\ {}} [$inst getName]/[[$iterm getMTerm] getName]]
-        }
-      }
+# Each round routes the changed nets in the held session, splices their wiring and the kept A0 VIA12s into the
+# database, and checks the rules there over the area of the changed nets. A violation at a changed pin moves the pin
+# to its next clear point, and one away from the pins becomes a keep-out of its layer in the next round's held
+# session, so that the new wire stays off it. Only when the rounds leave violations does a route of the whole
+# database repair them, as the last resort, since that route reaches the changed pins by the kit's access points
+# and draws new VIA12 pads past them.
+set max_rounds 8
+set repair 0
+set seen [dict create]
+for {set round 1} {1} {incr round} {
+  set start [clock seconds]
+  for {set attempt 1} {1} {incr attempt} {
+    set route_log $::env(GRE_LOGS)/6_eco_route_${round}_$attempt.log
+    if {$plain} {
+      puts [exec python3 $flow_root/scripts/eco_def.py hold $output_root.edit.def $route_list $output_root.hold.def]
+      set masters ""
+    } else {
+      puts [exec python3 $flow_root/scripts/eco_def.py hold $output_root.edit.def $route_list $output_root.hold.def \
+        --cell-lef {*}$cell_lefs --tech-lef $tech_lef --out-lef $output_root.eco.lef --vias $output_root.vias \
+        --pin-modes $mode_file --via-wires $output_root.via_wires]
+      set masters $output_root.eco.lef
     }
-  }
-  set pattern [expr {[llength $failed] - $access}]
-  # A violation that the router's iterations left: the changed net's pins under its box move on
-  set violations 0
-  if {[file exists $report_dir/eco_b0_route.drc.rpt]} {
-    set file [open $report_dir/eco_b0_route.drc.rpt]
+    file delete $report_dir/eco_b0_route.drc.rpt
+    if {![catch {exec env GRE_INPUT=$output_root.hold.def GRE_KEEPOUTS=$keepout_file GRE_OUTPUT=$output_root.routed.def GRE_ECO_LEF=$masters \
+      openroad -exit -no_init -log $route_log $flow_root/flow/eco_route_b0.tcl > /dev/null}]} {
+      puts "eco: round $round attempt $attempt routed"
+      break
+    }
+    if {$plain} {
+      error "eco: the route of the changed nets failed, see $route_log"
+    }
+    set file [open $route_log]
     set text [read $file]
     close $file
-    foreach {match srcs x1 y1 x2 y2} [regexp -all -inline {srcs:([^\n]*)\n(?:[^\n]*\n)*?\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
-      incr violations
-      set box [list [expr {round(($x1 - 0.05) * $dbu)}] [expr {round(($y1 - 0.05) * $dbu)}] \
-        [expr {round(($x2 + 0.05) * $dbu)}] [expr {round(($y2 + 0.05) * $dbu)}]]
-      foreach {kind name} [regexp -all -inline {net:(\S+)} $srcs] {
-        if {![dict exists $touched $name]} {
-          continue
+    set failed {}
+    foreach {match pin} [regexp -all -inline {No access point for (\S+) } $text] {
+      lappend failed [string map {\\ {}} $pin]
+    }
+    set access [llength $failed]
+    foreach {match list} [regexp -all -inline {Valid access pattern combination not found for\s*\n((?:[^\[\n][^\n]*\n)+)} $text] {
+      foreach name [split [string trim $list] \n] {
+        set inst [$block findInst [string trim $name]]
+        if {$inst eq "NULL"} {
+          error "eco: the router names an unknown cell $name"
         }
-        foreach iterm [[dict get $touched $name] getITerms] {
-          set pin [$iterm getBBox]
-          if {[gre_eco_overlap $box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]]} {
-            lappend failed [string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [dict exists $touched [[$iterm getNet] getName]]} {
+            lappend failed [string map {\\ {}} [$inst getName]/[[$iterm getMTerm] getName]]
           }
         }
       }
     }
+    set pattern [expr {[llength $failed] - $access}]
+    # A violation that the router's iterations left: the changed net's pins under its box move on
+    set violations 0
+    if {[file exists $report_dir/eco_b0_route.drc.rpt]} {
+      set file [open $report_dir/eco_b0_route.drc.rpt]
+      set text [read $file]
+      close $file
+      foreach {match srcs x1 y1 x2 y2} [regexp -all -inline {srcs:([^\n]*)\n(?:[^\n]*\n)*?\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
+        incr violations
+        set box [list [expr {round(($x1 - 0.05) * $dbu)}] [expr {round(($y1 - 0.05) * $dbu)}] \
+          [expr {round(($x2 + 0.05) * $dbu)}] [expr {round(($y2 + 0.05) * $dbu)}]]
+        foreach {kind name} [regexp -all -inline {net:(\S+)} $srcs] {
+          if {![dict exists $touched $name]} {
+            continue
+          }
+          foreach iterm [[dict get $touched $name] getITerms] {
+            set pin [$iterm getBBox]
+            if {[gre_eco_overlap $box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]]} {
+              lappend failed [string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+          }
+        }
+      }
+    }
+    set failed [lsort -unique $failed]
+    puts "eco: round $round attempt $attempt failed: $access pins without an access point, $pattern pins of cells without an access pattern, $violations violations; [llength $failed] pins move to their next point: [lrange $failed 0 7]"
+    if {$attempt >= $max_attempts || [llength $failed] == 0} {
+      puts "eco: round $round attempt $attempt failed, see $route_log; the last attempt uses the cells' own masters"
+      set plain 1
+      continue
+    }
+    foreach pin $failed {
+      dict incr pin_modes $pin
+    }
+    set file [open $mode_file w]
+    dict for {pin count} $pin_modes {
+      puts $file "skip $pin $count"
+    }
+    close $file
   }
-  set failed [lsort -unique $failed]
-  puts "eco: attempt $attempt failed: $access pins without an access point, $pattern pins of cells without an access pattern, $violations violations; [llength $failed] pins move to their next point: [lrange $failed 0 7]"
-  if {$attempt >= $max_attempts || [llength $failed] == 0} {
-    puts "eco: attempt $attempt failed, see $route_log; the last attempt uses the cells' own masters"
-    set plain 1
-    continue
+  puts "eco: round $round: route of the changed nets [expr {[clock seconds] - $start}] s"
+  puts [exec python3 $flow_root/scripts/eco_def.py wires $output_root.routed.def $route_list $output_root.wires.tcl]
+
+  # Encode the routed wires and the kept A0 VIA12s into the database
+  set tech [[ord::get_db] getTech]
+  source $output_root.wires.tcl
+  set via_paths [dict create]
+  set dropped [dict create]
+  if {$plain} {
+    foreach item $kept_vias {
+      dict set dropped "[lindex $item 1] [lindex $item 2]" 1
+    }
+    close [open $output_root.via_wires w]
   }
-  foreach pin $failed {
+  set planned 0
+  set file [open $output_root.via_wires]
+  foreach line [split [read $file] \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    # Split on spaces, since instance names hold backslashes that a list would read as escapes
+    lassign [split [string trim $line] " "] kind key x y track right
+    set slash [string last / $key]
+    set iterm [[$block findInst [string range $key 0 [expr {$slash - 1}]]] findITerm [string range $key [expr {$slash + 1}] end]]
+    if {$kind eq "drop"} {
+      dict set dropped "$x $y" 1
+    } elseif {$kind eq "plan"} {
+      # A planned VIA12 with its M2 from 'left' to 'right', which the fourth and fifth fields give
+      dict lappend via_paths [[$iterm getNet] getName] [list M1 [list point $x $y] {via VIA12}] \
+        [list M2 [list point $track $y] [list point $right $y]]
+      incr planned
+    } elseif {$kind eq "bar"} {
+      # The M2 of a kept A0 VIA12, from 'left' to 'right'
+      dict lappend via_paths [[$iterm getNet] getName] [list M2 [list point $track $y] [list point $right $y]]
+    } else {
+      error "eco: cannot read '$line' in $output_root.via_wires"
+    }
+  }
+  close $file
+  foreach item $kept_vias {
+    lassign $item iterm x y
+    if {![dict exists $dropped "$x $y"]} {
+      dict lappend via_paths [[$iterm getNet] getName] [list M1 [list point $x $y] {via VIA12}]
+    }
+  }
+  puts "eco: [expr {[llength $kept_vias] - [dict size $dropped]}] A0 VIA12s kept, [dict size $dropped] dropped, $planned planned VIA12s inside their pins"
+  # A later round replaces the wires of the one before
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach item $eco_wires {
+    lassign $item name paths
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+      error "eco: routed net $name is missing or has a wire already"
+    }
+    if {[dict exists $via_paths $name]} {
+      lappend paths {*}[dict get $via_paths $name]
+      dict unset via_paths $name
+    }
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach path $paths {
+      set steps [lassign $path layer]
+      $encoder newPath [$tech findLayer $layer] ROUTED
+      foreach step $steps {
+        set values [lassign $step kind]
+        switch $kind {
+          point {$encoder addPoint {*}$values}
+          via {$encoder addTechVia [$tech findVia [lindex $values 0]]}
+          rect {$encoder addRect {*}$values}
+        }
+      }
+    }
+    $encoder end
+    $net setDoNotTouch $held
+  }
+  if {[dict size $via_paths]} {
+    error "eco: kept A0 VIA12s on nets that were not routed: [dict keys $via_paths]"
+  }
+
+  # Check the spliced routing in a session of its own
+  gre_save $output_root.spliced.odb
+  set check_report $report_dir/eco_b0_check_$round.rpt
+  set check_log $::env(GRE_LOGS)/6_eco_check_$round.log
+  file delete $check_report
+  if {[catch {exec env GRE_INPUT=$output_root.spliced.odb GRE_NETS=$route_list GRE_REPORT=$check_report \
+    openroad -exit -no_init -log $check_log $flow_root/flow/eco_check_b0.tcl > /dev/null} message]} {
+    error "eco: the check of the spliced routing failed, see $check_log: $message"
+  }
+  set file [open $check_log]
+  set text [read $file]
+  close $file
+  if {![regexp {eco check: (\d+) markers} $text match markers]} {
+    error "eco: no marker count in $check_log"
+  }
+  set items {}
+  if {$markers > 0} {
+    if {![file exists $check_report]} {
+      error "eco: $check_log counts $markers markers, and $check_report is missing"
+    }
+    set file [open $check_report]
+    set text [read $file]
+    close $file
+    set items [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*on Layer (\S+)} $text]
+    if {[llength $items] != 8 * $markers} {
+      error "eco: $check_report lists [expr {[llength $items] / 8}] of $markers markers"
+    }
+  }
+  # Markers on untouched A0 nets alone are listed, and left to the sign-off's routing check
+  set ours {}
+  set others 0
+  foreach {match type srcs x1 y1 x2 y2 layer} $items {
+    set names [lmap {kind name} [regexp -all -inline {net:(\S+)} $srcs] {set name}]
+    set changed 0
+    foreach name $names {
+      if {[dict exists $touched $name]} {
+        set changed 1
+      }
+    }
+    if {$changed} {
+      lappend ours [list $type $names $layer $x1 $y1 $x2 $y2]
+    } else {
+      incr others
+      if {$others <= 5} {
+        puts "eco: round $round: marker on A0 wiring alone, $type on $layer at ($x1, $y1): $names"
+      }
+    }
+  }
+  puts "eco: round $round: the spliced routing has [llength $ours] violations at the changed nets and $others on A0 wiring alone"
+  foreach item [lrange $ours 0 19] {
+    puts "eco: round $round:   [lindex $item 0] on [lindex $item 2] at ([lindex $item 3], [lindex $item 4]): [lindex $item 1]"
+  }
+  if {[llength $ours] == 0} {
+    break
+  }
+  if {$round >= $max_rounds || $plain} {
+    puts "eco: round $round leaves [llength $ours] violations; a route of the whole database repairs them"
+    set repair 1
+    break
+  }
+  set moved {}
+  set added 0
+  foreach item $ours {
+    lassign $item type names layer x1 y1 x2 y2
+    set box [list [expr {round(($x1 - 0.05) * $dbu)}] [expr {round(($y1 - 0.05) * $dbu)}] \
+      [expr {round(($x2 + 0.05) * $dbu)}] [expr {round(($y2 + 0.05) * $dbu)}]]
+    set at_pin 0
+    foreach name $names {
+      if {![dict exists $touched $name]} {
+        continue
+      }
+      foreach iterm [[dict get $touched $name] getITerms] {
+        set pin [$iterm getBBox]
+        if {[gre_eco_overlap $box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]]} {
+          lappend moved [string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          set at_pin 1
+        }
+      }
+    }
+    # A marker at a pin that an earlier round moved already stays where it was: the new wire, not the pin's access,
+    # breaks the rule there, so it takes a keep-out too
+    set key [list $layer $x1 $y1 $x2 $y2]
+    if {[dict exists $seen $key]} {
+      set at_pin 0
+    }
+    dict set seen $key $round
+    if {!$at_pin} {
+      # The keep-out is the marker's box, one database unit larger on each side so that it has an area
+      lappend keepouts [list $layer [expr {round($x1 * $dbu) - 1}] [expr {round($y1 * $dbu) - 1}] \
+        [expr {round($x2 * $dbu) + 1}] [expr {round($y2 * $dbu) + 1}]]
+      incr added
+    }
+  }
+  set moved [lsort -unique $moved]
+  foreach pin $moved {
     dict incr pin_modes $pin
   }
   set file [open $mode_file w]
@@ -992,94 +1194,24 @@ for {set attempt 1} {1} {incr attempt} {
     puts $file "skip $pin $count"
   }
   close $file
-}
-puts "eco: route of the changed nets [expr {[clock seconds] - $start}] s"
-puts [exec python3 $flow_root/scripts/eco_def.py wires $output_root.routed.def $route_list $output_root.wires.tcl]
-
-# Encode the routed wires and the kept A0 VIA12s into the database
-set tech [[ord::get_db] getTech]
-source $output_root.wires.tcl
-set via_paths [dict create]
-set dropped [dict create]
-if {$plain} {
-  foreach item $kept_vias {
-    dict set dropped "[lindex $item 1] [lindex $item 2]" 1
+  set file [open $keepout_file w]
+  foreach item [lsort -unique $keepouts] {
+    puts $file "keepout $item"
   }
-  close [open $output_root.via_wires w]
-}
-set planned 0
-set file [open $output_root.via_wires]
-foreach line [split [read $file] \n] {
-  if {[string trim $line] eq ""} {
-    continue
-  }
-  # Split on spaces, since instance names hold backslashes that a list would read as escapes
-  lassign [split [string trim $line] " "] kind key x y track right
-  set slash [string last / $key]
-  set iterm [[$block findInst [string range $key 0 [expr {$slash - 1}]]] findITerm [string range $key [expr {$slash + 1}] end]]
-  if {$kind eq "drop"} {
-    dict set dropped "$x $y" 1
-  } elseif {$kind eq "plan"} {
-    # A planned VIA12 with its M2 from 'left' to 'right', which the fourth and fifth fields give
-    dict lappend via_paths [[$iterm getNet] getName] [list M1 [list point $x $y] {via VIA12}] \
-      [list M2 [list point $track $y] [list point $right $y]]
-    incr planned
-  } elseif {$kind eq "bar"} {
-    # The M2 of a kept A0 VIA12, from 'left' to 'right'
-    dict lappend via_paths [[$iterm getNet] getName] [list M2 [list point $track $y] [list point $right $y]]
-  } else {
-    error "eco: cannot read '$line' in $output_root.via_wires"
-  }
-}
-close $file
-foreach item $kept_vias {
-  lassign $item iterm x y
-  if {![dict exists $dropped "$x $y"]} {
-    dict lappend via_paths [[$iterm getNet] getName] [list M1 [list point $x $y] {via VIA12}]
-  }
-}
-puts "eco: [expr {[llength $kept_vias] - [dict size $dropped]}] A0 VIA12s kept, [dict size $dropped] dropped, $planned planned VIA12s inside their pins"
-foreach item $eco_wires {
-  lassign $item name paths
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] ne "NULL"} {
-    error "eco: routed net $name is missing or has a wire already"
-  }
-  if {[dict exists $via_paths $name]} {
-    lappend paths {*}[dict get $via_paths $name]
-    dict unset via_paths $name
-  }
-  set held [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  set encoder [odb::dbWireEncoder]
-  $encoder begin [odb::dbWire_create $net]
-  foreach path $paths {
-    set steps [lassign $path layer]
-    $encoder newPath [$tech findLayer $layer] ROUTED
-    foreach step $steps {
-      set values [lassign $step kind]
-      switch $kind {
-        point {$encoder addPoint {*}$values}
-        via {$encoder addTechVia [$tech findVia [lindex $values 0]]}
-        rect {$encoder addRect {*}$values}
-      }
-    }
-  }
-  $encoder end
-  $net setDoNotTouch $held
-}
-if {[dict size $via_paths]} {
-  error "eco: kept A0 VIA12s on nets that were not routed: [dict keys $via_paths]"
+  close $file
+  puts "eco: round $round: [llength $moved] pins move to their next point, $added keep-outs added ([llength [lsort -unique $keepouts]] in all)"
 }
 
-# Repair the rules that the held session does not see
-# That router leaves corner spacing to the fixed special wiring unchecked, which left 15 corner-spacing violations on M2
-# and M3 against A0 nets. A route of the whole database keeps every wire that breaks no rule and reroutes the others.
+# The last resort: a route of the whole database keeps every wire that breaks no rule and reroutes the others
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-gre_save $output_root.spliced.odb
-set start [clock seconds]
-detailed_route -output_drc $report_dir/eco_b0_repair.drc.rpt -drc_report_iter_step 1 -verbose 1
-puts "eco: repair route [expr {[clock seconds] - $start}] s"
+if {$repair} {
+  set start [clock seconds]
+  detailed_route -output_drc $report_dir/eco_b0_repair.drc.rpt -drc_report_iter_step 1 -verbose 1
+  puts "eco: repair route [expr {[clock seconds] - $start}] s"
+} else {
+  file delete $report_dir/eco_b0_repair.drc.rpt
+  puts "eco: no route of the whole database: the changed nets' wiring breaks no rule in the check"
+}
 
 # Count nets without wires and router violations
 set unrouted {}

@@ -29,6 +29,24 @@ foreach net [$block getNets] {
 }
 puts "eco route: [llength $routed] nets to route"
 
+# Keep the changed nets off the boxes where the check of an earlier round's spliced routing found a violation
+# Each line of the file is 'keepout LAYER X1 Y1 X2 Y2' in database units; an empty file adds none.
+set tech [ord::get_db_tech]
+set keepouts 0
+set file [open $::env(GRE_KEEPOUTS)]
+foreach line [split [read $file] \n] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[llength $line] != 6 || [lindex $line 0] ne "keepout" || [$tech findLayer [lindex $line 1]] eq "NULL"} {
+    error "eco route: cannot read '$line' in $::env(GRE_KEEPOUTS)"
+  }
+  odb::dbObstruction_create $block [$tech findLayer [lindex $line 1]] {*}[lrange $line 2 5]
+  incr keepouts
+}
+close $file
+puts "eco route: $keepouts keep-outs"
+
 # Route the changed nets globally
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment M2 0.45

@@ -225,14 +225,73 @@ The repair route is a detailed route of the whole database from the A0 guides: i
 (547,482 upright and 370,036 level wires) and routes every window afresh, so that it gives A0's wiring back only where
 nothing changed, and where it does change a net it reaches that net's pins by the kit's own access, on the bars. In
 run 3 that was the tie net spare_40_low, one of the nets of run 4's violations, which it routed again with 23 pads on
-bars, and 17 A0 nets near the changes. The committed script is run 3's: its repair route ends with 0 router violations, and its M1 miss is 23 pads
-on one net. On run 3's database count_eco_gates.py passes (12 and 4 gates, all spares at their A0 places); the
-other B0 checks and `signoff run` were not run on it. Two fixes are left for the next run, each aimed at that cause:
+bars, and 17 A0 nets near the changes. Run 3's script was the committed one at commit 07b5697: its repair route ends with 0 router violations, and its M1
+miss is 23 pads on one net. On run 3's database count_eco_gates.py passes (12 and 4 gates, all spares at their A0
+places); the other B0 checks and `signoff run` were not run on it.
 
-* Keep spare_40_low's A0 wiring and cut only its branches to the used pins, so that it is not routed again at all
-  (scripts/eco_def.py already trims a held net, and fails if the cut leaves the tie net in pieces).
-* Repair the 20 items in a held session of their own, with the nets on both sides routable and their pins on their
-  kept or planned VIA12s, in place of the whole-database route.
+Repair in rounds, without the whole-database route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs 5 to 7 replace the repair route. After each route of the changed nets in the held session, the stage splices
+their wiring and the kept A0 VIA12s into the database. flow/eco_check_b0.tcl then runs the router's rule check
+(drt::check_drc) over the area of the changed nets, their pins' box with 5 um of margin, in windows of 2 um. On
+run 3's spliced database that check found the same 20 items as `signoff run --only routing` of run 4, and no other
+marker at the changed nets. With the route's own grid of 0.57 um it gave some hundred false markers at window edges,
+and 63 with windows of 2 um, all 43 of the others on untouched A0 nets. Markers on A0 wiring alone are listed in the
+log and left to the sign-off's routing check, which passes on that wiring.
+
+A marker at a changed net's pin (within 0.05 um) moves that pin to its next clear point. A marker elsewhere, or one
+at a place where an earlier round already moved a pin, becomes a keep-out on its layer: an obstruction of the
+marker's box in the next round's held session. The stage stops at the first round without a marker at a changed
+net. After 8 rounds it falls back to the whole-database route as the last resort, and says so in its log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Markers at the changed nets, round by round
+     - Result
+   * - 5: rounds of at most 5, keep-outs only away from pins
+     - 20, 3, 2, 1, 1
+     - the last marker, M2 corner spacing between _008070_ and net _101300_ at _174659_/B (61.228, 86.760), stayed
+       while the pin moved through all its points; the stage fell back to the repair route, and the run was stopped
+   * - 6: as 5, with keep-outs also at repeated markers, up to 8 rounds
+     - 20, 2, 2, 2, 1
+     - in round 6 the held route went into stubborn iterations (8, then 3 violations) around that pin's keep-outs;
+       stopped
+   * - 7: as 6, with each kept A0 VIA12 carrying its A0 M2 wire
+     - 13, 2, 0
+     - no whole-database route; 0 unrouted nets; GDS XOR 0 on M1 and every front-end layer; 47 new VIA12 pads, all
+       inside their pins; routing passes
+
+The pin of runs 5 and 6 is _174659_/B on the tapped A0 net _008070_. Its kept A0 VIA12 got a short bar of the
+minimum area, from 61.190 to 61.228 um. The bar's corner came within 0.0183 um (0.020 allowed) of the M2 pad of
+_008066_'s VIA23, which A0 passes under a longer M2 wire. Run 7 therefore gives each kept A0 VIA12 the A0 M2 wire
+through it, from its A0 ends, as its first form: 61.056 to 61.218 um here. That wire holds every spacing to the held
+A0 wiring, as it did in A0. A short bar stays the fallback where that wire is not clear of the other changed nets.
+In run 7's last round, 342 of the 385 A0 VIA12s on the changed nets are kept and 43 dropped, and 60 pins take a
+planned VIA12.
+
+Run 7 is the committed script, on the A0 database of this work (DEF and netlist equal to release 1.0's). Its figures,
+from the development build:
+
+* ECO stage: 3 rounds, each route of the changed nets converged at its first attempt (round 1 at its third, after 6
+  and then 2 pins moved on); "no route of the whole database"; 0 unrouted nets; M1 pads: 385 in A0, 402 after
+  routing, 355 drawn again in place, 4 A0 pads put back as patches, 0 new ones past their pins.
+* scripts/xor_gds.py: 0 differences on well, fin, gate, gcut, active, nselect, pselect, LIG, LISD, V0 and M1 (M1
+  has 2,498,810 shapes in A0 and 2,498,831 in B0, the new ones wholly on A0's M1). GDS XOR PASS.
+* scripts/eco_pads.py pads: 47 new VIA12 pads, 47 inside the M1 of their pins and of A0, 0 past them. rerouted: 0 A0
+  nets rerouted outside the ECO's 33 routed nets, 16 new nets.
+* count_eco_gates.py: 12 and 4 gates, all spares at their A0 places, 602,528 components keep master and place.
+  ECO GATES PASS.
+* `signoff run --only routing`: PASS, 5 of 5 items (wire length 6.7274e+05 um).
+* `signoff run --only frozen`: 8 of 9 items pass. layer/M1 lists 25 changes, the 25 nets that hold the 47 new VIA12s,
+  the first five being _008070_, _008071_, _039104_, b0_differ_1 and b0_differ_2. Every one of those pads lies inside
+  its pin (the table of eco_pads above), so the pending row for layer/M1 now starts with 'tool:' and names the GDS
+  XOR as the check that stands in.
+
+The trim of spare_40_low that the earlier plan named was not needed: with no whole-database route, the tie net's new
+pads are all inside their pins.
 
 Release 1.0 route
 -----------------

@@ -470,19 +470,29 @@ def plan_point(occupancy, net, x, y, track_start, track_step):
     return None
 
 
-def kept_access(occupancy, net, x, y, track_start, track_step):
+def kept_access(occupancy, net, x, y, left, right, track_start, track_step):
     """Return the M2 of a kept A0 VIA12, or None where every form breaks a spacing
 
-    Off the M3 tracks the M2 runs from the pad to the nearest track; on a track it is a bar of at least 0.037 um
-    around the pad, since the pad alone is below the M2 minimum area and the router may land a VIA23 on it.
+    The first form is the A0 M2 wire through the pad, from 'left' to 'right' (its extent in A0, in DEF units), which
+    keeps every spacing to the held A0 wiring as A0 did. A shorter bar around the pad next to the wiring of another net
+    can break the corner spacing that the held session does not check. Where the A0 wire is too short or reaches no M3
+    track off the tracks, or is not clear, the M2 runs from the pad to the nearest track off the tracks, and on a track
+    is a bar of at least 0.037 um around the pad, since the pad alone is below the M2 minimum area and the router may
+    land a VIA23 on it.
     """
     half = WIDTHS["M2"] // 2
     offset = (x - track_start) % track_step
+    options = []
+    if right > left:
+        a0_left, a0_right = min(left + half, x - 10), max(right - half, x + 10)
+        first_track = a0_left + (-(a0_left - track_start)) % track_step
+        if not offset or first_track <= a0_right:
+            options.append((a0_left, a0_right))
     if offset:
-        options = [(min(track, x - 5), max(track, x + 5))
-                   for track in sorted((x - offset, x - offset + track_step), key=lambda t: abs(t - x))]
+        options += [(min(track, x - 5), max(track, x + 5))
+                    for track in sorted((x - offset, x - offset + track_step), key=lambda t: abs(t - x))]
     else:
-        options = [(x - 10, x + 10), (x - 14, x + 5), (x - 5, x + 14)]
+        options += [(x - 10, x + 10), (x - 14, x + 5), (x - 5, x + 14)]
     for left, right in options:
         wire = (left - half, y - half, right + half, y + half)
         if occupancy.m2_clear(wire, net):
@@ -608,8 +618,8 @@ def access_cells(args, head, keep, held):
     for key in sorted(kept_vias):
         if forms.get(key) != ("via",):
             continue
-        for x, y, _, _ in kept_vias[key]:
-            shapes = kept_access(occupancy, net_of[key], x, y, track_start, track_step)
+        for x, y, left, right in kept_vias[key]:
+            shapes = kept_access(occupancy, net_of[key], x, y, left, right, track_start, track_step)
             bars[(key, x, y)] = shapes
             if shapes:
                 for layer, rect in shapes["shapes"]:
@@ -677,7 +687,7 @@ def access_cells(args, head, keep, held):
                 local = to_local(x, y, place, orient, width, height)
                 ports[pin].append(("M2", shift(VIA12_M2, *local)))
                 obstructions += [("M1", shift(VIA12_M1, *local)), ("V1", shift(VIA12_V1, *local))]
-                # The M2 of the kept via: to the nearest M3 track off the tracks, else a bar of the minimum area
+                # The M2 of the kept via: its A0 wire, else to the nearest M3 track off the tracks, else a bar of the minimum area
                 shapes = bars[(key, x, y)]
                 if shapes is None:
                     counts["bare"] += 1

@@ -23,14 +23,17 @@ folder in 3 h 24 min at 8 threads (runs/release.rst):
   finds every front-end layer equal and fails on M1, and signoff's frozen check stays open on M1 (signoff/pending):
   SIGNOFF OPEN, and SIGNOFF FAIL with `--release`, whose bars allow no open item.
 
-Release 1.1, which is to close that miss, is not made yet. The work towards it on main (runs/eco_b0.rst, section M1
-at its cause) found the miss's cause pin by pin: every one of the 18 pads sits on a pin's 0.018 um horizontal bar, one
-pitch off the pin's upright strip, where the kit masters let the router reach the pin, while each pin had clear points
-on its strip. The ECO now gives every pin of a changed net one access on M2, its A0 VIA12 or a VIA12 planned inside the
-pin, and that route converges with M1 equal to A0 (GDS XOR 0 on M1 and every front-end layer, run 4 there). It leaves
-20 spacing items against the held A0 wiring, and the whole-database repair route that fixes them routes the cluster
-tie net spare_40_low again, with 23 pads on bars (run 3). Main's B0 therefore stands at 23 pads until that repair is
-replaced, and release 1.0 stays the release.
+Release 1.1, which is to close that miss, is not made yet; its release run is the next step. On main (runs/eco_b0.rst,
+section M1 at its cause) the miss is closed at its cause in the development build (run 7 there, on the A0 database
+rebuilt byte for byte as release 1.0's). Every pin of a changed net is reached on M2 only, at its A0 VIA12 with that
+via's A0 M2 wire, or at a VIA12 planned wholly inside the pin. After each route of the changed nets in the held
+session, the router's own rule check runs on the spliced database over their area. A marker at a changed pin moves
+that pin to its next point, and one elsewhere becomes a keep-out for the next round. Run 7 took three rounds
+(13, 2, then 0 markers at the changed nets), and no route of the whole database was needed. The GDS XOR gives 0 on M1
+and on every front-end layer, `signoff run --only routing` passes, the gate count passes, and no A0 net outside the
+ECO's own 33 nets is rerouted. signoff's frozen item still lists the 47 new VIA12s, on 25 nets, although every pad
+lies inside its pin. That row is now a 'tool:' row, and the GDS XOR and scripts/eco_pads.py (0 pads past their
+pins, now part of `make b0-checks`) stand in for it.
 
 The figures of this README come from these runs:
 
@@ -147,18 +150,27 @@ parent and compares its boundary slack with the flat block's.
 
 ## Open items and known weaknesses
 
-* B0 is not signed off, and ships in release 1.0 with this listed miss. M1 differs from A0 in 18 new VIA12 pads that
-  reach 0.011 um past their pins (best figure of a routed-clean database: 0.0036 um2 in all, every front-end layer 0),
-  each on a pin's horizontal bar (runs/eco_b0.rst has the table). On main, the route of the changed nets with planned
-  VIA12s keeps M1 exactly but leaves 19 corner spacings and 1 M2 minimum area against held A0 wiring, which its
-  router does not see; the whole-database repair route then routes spare_40_low again with 23 pads past their pins.
-  Earlier attempts were a route of the whole database (77 differences), M1 obstructions around the pins (did not
-  converge), the router's via-in-pin option on the whole database (DRT-1231 on untouched pins), master copies with
-  the router's own in-pin access (one M2 short) and the kit's masters (18 pads).
-* signoff's frozen check counts every new VIA12 as an M1 change, also where its pad lies inside the pin, so its M1 item
-  stays open for any spare-cell ECO on this kit. The GDS layer XOR (scripts/xor_gds.py) judges the M1 geometry.
-* The B0 ECO's repair route needs about 20 GB and A0's detailed route 19 GB: `make signoff` needs the machine to
-  itself for those stages. The first release attempt's B0 part was ended there for lack of memory beside other runs.
+* B0 is not signed off. It ships in release 1.0 with this listed miss: M1 differs from A0 in 18 new VIA12 pads that
+  reach 0.011 um past their pins (0.0036 um2 in all; every front-end layer 0). Each sits on a pin's horizontal bar, and
+  runs/eco_b0.rst has the table. On main the ECO keeps M1 exactly (run 7), and only signoff's frozen item stays open,
+  as a 'tool:' row (next bullet). Until release 1.1 is run from a clean clone, that is a figure of the development
+  build alone. Earlier attempts were:
+  - a route of the whole database (77 differences);
+  - M1 obstructions around the pins (did not converge);
+  - the router's via-in-pin option on the whole database (DRT-1231 on untouched pins);
+  - master copies with the router's own in-pin access (one M2 short);
+  - the kit's masters (18 pads);
+  - planned vias with a whole-database repair route (23 pads on spare_40_low, run 3).
+* signoff's frozen check counts every new VIA12 as an M1 change, also where its pad lies inside the pin. Its M1 item
+  therefore stays open for any spare-cell ECO on this kit, which is a fault of the tool. The GDS layer XOR
+  (scripts/xor_gds.py) judges the M1 geometry, and scripts/eco_pads.py shows each new pad inside its pin. The pending
+  row says so with a reason that starts with 'tool:'.
+* The ECO's held session does not see corner spacing between its new wires and the held A0 wiring. The check of the
+  spliced routing finds such spacings, and keep-outs move the new wires off them. If the rounds (at most 8) still
+  leave markers, the stage falls back to a route of the whole database, which draws pads past pins again, and the
+  M1 checks then fail.
+* A0's detailed route needs about 19 GB, and the B0 ECO's whole-database repair route, now only its last resort, about
+  20 GB: `make signoff` needs the machine to itself for those stages. The first release attempt's B0 part was ended there for lack of memory beside other runs.
 * Two mutant survivors, 13 (a reset value that the list start always loads first) and 91 (a clock-gate enable that
   only saves power), are argued equivalent in runs/bench_weaknesses.rst, not caught. The bench sees only ports, so
   neither a gated-clock nor a written-before-read assertion can stand in it.
