@@ -891,6 +891,130 @@ dict for {name net} $touched {
 close $via_file
 puts "eco: [dict size $touched] nets to route again, [llength $kept_vias] A0 VIA12s kept on their pins"
 
+# Rewrite a net's paths as the router writes them: one path for each run of wire on a layer, a point wherever another
+# path starts, ends or changes layer on it, and each via on a path of its own
+# The extraction orders a wire by the points that its paths share. The kept and planned vias' M2 overlaps the router's
+# wires and the M2 of other vias of the same net, and such overlapping paths, or a path that meets the middle of
+# another, left pins of three nets without parasitics, although the metal joins them. Overlapping runs on one layer and
+# line merge into one path that spans their union, with each end's own extension, so that the shapes stay the same.
+proc gre_eco_join_paths {paths} {
+  set tech [[ord::get_db] getTech]
+  set segments {}
+  set vias {}
+  set others {}
+  set nodes [dict create]
+  foreach path $paths {
+    set steps [lassign $path layer]
+    set last {}
+    set kept 1
+    foreach step $steps {
+      set values [lassign $step kind]
+      if {$kind eq "point"} {
+        lassign $values x y ext
+        dict set nodes "$layer $x $y" 1
+        if {$last ne ""} {
+          lappend segments [list $layer {*}$last $x $y $ext]
+        }
+        set last [list $x $y $ext]
+      } elseif {$kind eq "via"} {
+        if {$last eq ""} {
+          error "eco: a via without a point in {$path}"
+        }
+        lappend vias [list $layer [list point {*}[lrange $last 0 1]] $step]
+        set via [$tech findVia [lindex $values 0]]
+        set bottom [[$via getBottomLayer] getName]
+        set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+        dict set nodes "$layer [join [lrange $last 0 1] { }]" 1
+        set last [list {*}[lrange $last 0 1] {}]
+      } else {
+        # A patch keeps its path as it is
+        set kept 0
+      }
+    }
+    if {!$kept} {
+      lappend others $path
+    }
+  }
+  # Group the runs by layer and line
+  set lines [dict create]
+  foreach segment $segments {
+    lassign $segment layer x1 y1 e1 x2 y2 e2
+    set half [expr {[[$tech findLayer $layer] getWidth] / 2}]
+    if {$y1 == $y2 && $x1 != $x2} {
+      set key "$layer h $y1"
+      set a $x1; set b $x2
+    } elseif {$x1 == $x2 && $y1 != $y2} {
+      set key "$layer v $x1"
+      set a $y1; set b $y2
+    } else {
+      # A run of no length, or a diagonal one, keeps its own path
+      lappend others [list $layer [concat point $x1 $y1 $e1] [concat point $x2 $y2 $e2]]
+      continue
+    }
+    if {$a > $b} {
+      lassign [list $a $e1 $b $e2] b e2 a e1
+    }
+    set low [expr {$a - ($e1 eq "" ? $half : $e1)}]
+    set high [expr {$b + ($e2 eq "" ? $half : $e2)}]
+    dict lappend lines $key [list $low $a $e1 $high $b $e2]
+  }
+  set result $others
+  set merged 0
+  dict for {key runs} $lines {
+    lassign $key layer direction fixed
+    set runs [lsort -integer -index 0 $runs]
+    set groups {}
+    set current {}
+    foreach run $runs {
+      if {$current ne "" && [lindex $run 0] <= [lindex $current 3]} {
+        incr merged
+        if {[lindex $run 3] > [lindex $current 3]} {
+          lset current 3 [lindex $run 3]
+          lset current 4 [lindex $run 4]
+          lset current 5 [lindex $run 5]
+        }
+      } else {
+        if {$current ne ""} {
+          lappend groups $current
+        }
+        set current $run
+      }
+    }
+    lappend groups $current
+    foreach group $groups {
+      lassign $group low a e1 high b e2
+      set along {}
+      dict for {node _} $nodes {
+        lassign $node node_layer nx ny
+        if {$node_layer ne $layer} {
+          continue
+        }
+        if {$direction eq "h" && $ny == $fixed && $nx > $a && $nx < $b} {
+          lappend along $nx
+        } elseif {$direction eq "v" && $nx == $fixed && $ny > $a && $ny < $b} {
+          lappend along $ny
+        }
+      }
+      set points [list [concat $a $e1]]
+      foreach value [lsort -integer -unique $along] {
+        lappend points $value
+      }
+      lappend points [concat $b $e2]
+      set path [list $layer]
+      foreach item $points {
+        lassign $item value ext
+        if {$direction eq "h"} {
+          lappend path [concat point $value $fixed $ext]
+        } else {
+          lappend path [concat point $fixed $value $ext]
+        }
+      }
+      lappend result $path
+    }
+  }
+  return [list [concat $result $vias] $merged]
+}
+
 # Route the changed nets in a session of their own
 # There every other net is a special net that keeps its A0 wiring, so the router treats that wiring as fixed and
 # asks no access point of any other pin. Each cell on a changed net takes a copy of its master whose changed pins are
@@ -1053,6 +1177,7 @@ for {set round 1} {1} {incr round} {
     }
   }
   puts "eco: [expr {[llength $kept_vias] - [dict size $dropped]}] A0 VIA12s kept, [dict size $dropped] dropped, $planned planned VIA12s inside their pins"
+  set merged_runs 0
   # A later round replaces the wires of the one before
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
@@ -1069,6 +1194,8 @@ for {set round 1} {1} {incr round} {
       lappend paths {*}[dict get $via_paths $name]
       dict unset via_paths $name
     }
+    lassign [gre_eco_join_paths $paths] paths merged
+    incr merged_runs $merged
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
     set encoder [odb::dbWireEncoder]
@@ -1091,6 +1218,7 @@ for {set round 1} {1} {incr round} {
   if {[dict size $via_paths]} {
     error "eco: kept A0 VIA12s on nets that were not routed: [dict keys $via_paths]"
   }
+  puts "eco: round $round: $merged_runs overlapping runs of wire merged into the paths of their line"
 
   # Check the spliced routing in a session of its own
   gre_save $output_root.spliced.odb
@@ -1311,6 +1439,11 @@ write_verilog -remove_cells $physical $output_root.logic.v
 # Extract parasitics and read them at both corners
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $output_root.spef
+# Every changed net must come out of the extraction in one piece
+if {[catch {exec python3 $flow_root/scripts/eco_def.py connected $output_root.spef $route_list} message]} {
+  error "eco: $message"
+}
+puts $message
 read_spef -corner ss $output_root.spef
 read_spef -corner ff $output_root.spef
 puts "eco: B0 written to $::env(GRE_OUTPUT)"

@@ -263,6 +263,12 @@ net. After 8 rounds it falls back to the whole-database route as the last resort
      - 13, 2, 0
      - no whole-database route; 0 unrouted nets; GDS XOR 0 on M1 and every front-end layer; 47 new VIA12 pads, all
        inside their pins; routing passes
+   * - 8: as 7, with a point added where a path meets the middle of another
+     - 13, 2, 0
+     - as 7; the SPEF check fails on 3 nets (spare_28_low in 7 pieces); the stage stops
+   * - 9: as 7, with each net's paths merged by layer and line, split at every shared point
+     - 13, 2, 0
+     - as 7, and every changed net in one piece in the SPEF (figures below)
 
 The pin of runs 5 and 6 is _174659_/B on the tapped A0 net _008070_. Its kept A0 VIA12 got a short bar of the
 minimum area, from 61.190 to 61.228 um. The bar's corner came within 0.0183 um (0.020 allowed) of the M2 pad of
@@ -272,8 +278,8 @@ A0 wiring, as it did in A0. A short bar stays the fallback where that wire is no
 In run 7's last round, 342 of the 385 A0 VIA12s on the changed nets are kept and 43 dropped, and 60 pins take a
 planned VIA12.
 
-Run 7 is the committed script, on the A0 database of this work (DEF and netlist equal to release 1.0's). Its figures,
-from the development build:
+Run 7 ran on the A0 database of this work (DEF and netlist equal to release 1.0's). Its figures, from the development
+build:
 
 * ECO stage: 3 rounds, each route of the changed nets converged at its first attempt (round 1 at its third, after 6
   and then 2 pins moved on); "no route of the whole database"; 0 unrouted nets; M1 pads: 385 in A0, 402 after
@@ -289,6 +295,38 @@ from the development build:
   the first five being _008070_, _008071_, _039104_, b0_differ_1 and b0_differ_2. Every one of those pads lies inside
   its pin (the table of eco_pads above), so the pending row for layer/M1 now starts with 'tool:' and names the GDS
   XOR as the check that stands in.
+
+The whole B0 sign-off of run 7 (`make b0-signoff`) gave SIGNOFF FAIL, with 28 passed, frozen open on the row above, and
+parasitics failed. At every corner, 3 of 128,646 loaded nets had no or partial parasitics: _000917_, spare_28_low and
+spare_40_low. The SPEF of the ECO stage showed the same thing. Their resistor networks fell into 2, 2 and 3 pieces,
+each piece holding some of the pins, although the routing check and LVS found the metal joined.
+
+The cause lies in how the ECO writes these wires. The stage encodes the router's paths, the kept vias' A0 M2 wires and
+the planned vias' M2 as separate paths, and the extraction joins paths only at the points they share. Two kept vias on
+one A0 wire now carry overlapping M2 paths (for _000917_, 164.879 to 164.961 um and 164.889 to 165.573 um at
+117.495 um), and paths meet the middle of others. The ECO stage now checks every changed net in its own SPEF
+(scripts/eco_def.py connected, which fails on run 7's SPEF with these 3 nets) and stops on a split net.
+
+* Run 8 added a point to each path wherever another path of the net starts, ends or changes layer on it. The check
+  still failed, and spare_28_low now fell into 7 pieces, since the overlapping paths remained.
+* Run 9, the committed script, rewrites each net's paths as the router writes its own. Each run of wire on a layer and
+  line is merged with the runs that overlap it into one path, which keeps each end's extension, so that the shapes
+  stay the same. That path has a point wherever another path starts, ends or changes layer on it, and each via has a
+  path of its own. The stage merged 463 overlapping runs in round 1. The rounds gave the same markers as run 7
+  (13, 2, then 0), and "all 33 listed nets are joined in one piece" in the SPEF.
+
+Run 9's figures, from the development build (`make b0-eco`, then `make b0-signoff` at 8 threads):
+
+* ECO stage: 3 rounds; no route of the whole database; 0 unrouted nets; M1 pads as run 7 (0 new ones past their
+  pins); every changed net in one piece in the SPEF.
+* Own checks (`make b0-checks`): ECO GATES PASS (12 and 4 gates); GDS XOR PASS, 0 differences on every front-end layer
+  and M1; eco_pads 47 new VIA12 pads, 47 inside their pins, 0 past them; SCAN SHIFT PASS (chains 0 to 6 at 1,578 or
+  1,579 flops, the sticky flop's chain 3 at 1,579, chain 7 at 241, 0 mismatches); FLOORPLAN CHECK PASS; SPARE CHECK
+  PASS (farthest core point 24.5 um, SDFHx1, with the used spares out).
+* `signoff run signoff/chennai_gre_b0.toml`: SIGNOFF OPEN, 29 passed (lock, equiv, lvs, parasitics, routing, drc,
+  slack and record among them). Open is only frozen, on the 'tool:' row of layer/M1 (25 nets with new VIA12s). Not
+  applicable: antenna, rebuilt, levels and faults. Figures: setup slack +9.8 ps, hold slack +4.5 ps, wire length
+  6.7272e+05 um, power 92.572 mW.
 
 The trim of spare_40_low that the earlier plan named was not needed: with no whole-database route, the tie net's new
 pads are all inside their pins.

@@ -1,6 +1,17 @@
 Release run
 ===========
 
+Release 1.1 candidate, stopped
+------------------------------
+
+A clean clone of commit 5de24a3 started `make signoff` from an empty build folder at 8 threads at 17:35. It was
+stopped at 18:06, during A0 placement, for the following reason. The whole B0 sign-off of the same ECO in the
+development build (runs/eco_b0.rst, run 7) failed parasitics on 3 nets that the extraction split. The fix (run 9 there)
+changes the ECO stage, so that candidate could not be the release. Release 1.1 has not been run.
+
+Release 1.0
+-----------
+
 Release 1.0 is commit d61f68a. One `make signoff` in a clean clone of that commit built and signed off both revisions
 from an empty build folder, at 8 threads, in 12,224 s (3 h 24 min), with sign-off runs and the views running beside
 it for part of the time. Its log ends::
@@ -11,7 +22,7 @@ A0 passed its own checks and gave SIGNOFF PASS. B0 failed only on the listed mis
 signoff's frozen check; every other B0 check and sign-off item passed.
 
 Stages
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +57,7 @@ The B0 sign-off in the clone reads lock as not applicable, since the clone has n
 folder the same B0 database gave 29 passed with lock among them (signoff_b0.rst, and a run of signoff 1.6d below).
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -67,21 +78,21 @@ The kernel ended it for lack of memory after 576 s (it had the highest OOM score
 it was run again alone afterwards.
 
 Views
------
+~~~~~
 
 ``make views`` of d61f68a in the same clone built every view of A0 (319 s) and B0 (320 s), and every read-back check
 passed. ``make views-parent`` of commit d447a97 then passed on both folders with the figures of views_parent.rst to
 0.1 ps.
 
 signoff 1.6d on the earlier builds
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command on this machine was at version 1.6d this session. Before the release run it was run on the builds
 of the earlier records: A0 of the first release clone (below) gave SIGNOFF PASS, 28 passed, record 17 of 17; B0 of
 runs/eco_b0.rst gave SIGNOFF OPEN, 29 passed with lock, frozen open on layer/M1 alone.
 
 Earlier release attempt
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The first attempt, in the session before, was made in two steps in one clone, at 8 threads, beside other runs on the
 machine:
@@ -93,7 +104,7 @@ machine:
    to date by content, so the run started at `make check-final`.
 
 A0 of the attempt
-~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^
 
 ``make check-final`` passed (floorplan and chains, spares, SLVT share, scan shift, four-state simulation, SRAM input
 hold), and the sign-off gave::
@@ -105,7 +116,7 @@ The record item passed 17 of 17 figures against runs/signoff.csv. ``signoff run 
 was run in the same clone on the same build (see the verdicts below).
 
 B0 of the attempt
-~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^
 
 The same `make signoff` went on to the B0 targets. The patched RTL copy and its resynthesis were built. The ECO stage
 then repeated the route attempts of runs/eco_b0.rst message for message, and its last route took 717 s. The kernel
@@ -117,7 +128,7 @@ runs/signoff_b0.rst). At commit 3f92160, runs/signoff.csv had no B0 rows yet, so
 could not have passed there either. Commit 409d2a7 adds them.
 
 Verdicts of the attempt
-~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1

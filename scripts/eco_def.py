@@ -7,6 +7,8 @@ hold:  keep only the listed nets routable and turn every other routed net into a
        VIA12s or on a planned VIA12 whose pad lies inside the pin, so that M1 stays as A0 drew it
 wires: write the routing of the listed nets as a Tcl list for flow/eco_b0.tcl, since read_def -incremental leaves
        routing out
+connected: check in a SPEF that the resistor network of each listed net joins all of its pins, and fail on a net
+       that the extraction splits, as it does where a wire meets the middle of another path without a shared point
 """
 
 import argparse
@@ -872,6 +874,54 @@ def wires(args):
           f"{counts['patches']} patches written to {args.output}")
 
 
+
+def connected(args):
+    """Fail unless the resistor network of each listed net joins all of its pins in one piece"""
+    wanted = set(read_names(args.nets))
+    text = open(args.spef).read()
+    names = {}
+    start = text.find("*NAME_MAP")
+    if start < 0:
+        fail(f"{args.spef} has no name map")
+    for line in text[start:text.find("*PORTS", start) if "*PORTS" in text else None].splitlines()[1:]:
+        words = line.split()
+        if len(words) == 2 and words[0].startswith("*"):
+            names[words[0]] = words[1]
+        elif words and words[0].startswith("*D_NET"):
+            break
+    split = []
+    found = set()
+    for block in text.split("*D_NET ")[1:]:
+        header = block.split(None, 1)[0]
+        name = names.get(header, header).replace("\\", "")
+        if name not in wanted:
+            continue
+        found.add(name)
+        conn = block[block.find("*CONN"):block.find("*CAP")]
+        res = block[block.find("*RES"):block.find("*END")]
+        pins = [line.split()[1] for line in conn.splitlines()[1:] if line.split()[:1] in (["*I"], ["*P"])]
+        parent = {}
+
+        def find(node):
+            while parent.get(node, node) != node:
+                node = parent[node]
+            return node
+        for line in res.splitlines()[1:]:
+            words = line.split()
+            if len(words) >= 4:
+                parent[find(words[1])] = find(words[2])
+        groups = {find(pin) for pin in pins}
+        if len(pins) > 1 and len(groups) > 1:
+            split.append(f"{name} ({len(pins)} pins in {len(groups)} pieces)")
+    missing = sorted(wanted - found)
+    if missing:
+        fail(f"{len(missing)} listed nets are not in {args.spef}, for example {missing[0]}")
+    for item in split:
+        print(f"eco_def: the extraction splits net {item}")
+    if split:
+        fail(f"{len(split)} of {len(wanted)} nets are split in {args.spef}")
+    print(f"eco_def: all {len(wanted)} listed nets are joined in one piece in {args.spef}")
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -881,6 +931,10 @@ def main():
         command.add_argument("nets", help="file with one net name a line")
         command.add_argument("output")
         command.set_defaults(function=function)
+    connected_command = commands.add_parser("connected")
+    connected_command.add_argument("spef")
+    connected_command.add_argument("nets", help="file with one net name a line")
+    connected_command.set_defaults(function=connected)
     hold_command = commands.choices["hold"]
     hold_command.add_argument("--cell-lef", nargs="*", default=[], help="cell LEFs of the kit")
     hold_command.add_argument("--out-lef", help="LEF of the master copies")

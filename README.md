@@ -23,17 +23,22 @@ folder in 3 h 24 min at 8 threads (runs/release.rst):
   finds every front-end layer equal and fails on M1, and signoff's frozen check stays open on M1 (signoff/pending):
   SIGNOFF OPEN, and SIGNOFF FAIL with `--release`, whose bars allow no open item.
 
-Release 1.1, which is to close that miss, is not made yet; its release run is the next step. On main (runs/eco_b0.rst,
-section M1 at its cause) the miss is closed at its cause in the development build (run 7 there, on the A0 database
-rebuilt byte for byte as release 1.0's). Every pin of a changed net is reached on M2 only, at its A0 VIA12 with that
-via's A0 M2 wire, or at a VIA12 planned wholly inside the pin. After each route of the changed nets in the held
-session, the router's own rule check runs on the spliced database over their area. A marker at a changed pin moves
-that pin to its next point, and one elsewhere becomes a keep-out for the next round. Run 7 took three rounds
-(13, 2, then 0 markers at the changed nets), and no route of the whole database was needed. The GDS XOR gives 0 on M1
-and on every front-end layer, `signoff run --only routing` passes, the gate count passes, and no A0 net outside the
-ECO's own 33 nets is rerouted. signoff's frozen item still lists the 47 new VIA12s, on 25 nets, although every pad
-lies inside its pin. That row is now a 'tool:' row, and the GDS XOR and scripts/eco_pads.py (0 pads past their
-pins, now part of `make b0-checks`) stand in for it.
+Release 1.1, which is to close that miss, is not made yet. Its release run is the next step, and a first candidate
+(commit 5de24a3) was stopped during A0 placement, for the reason given below (runs/release.rst). On main
+(runs/eco_b0.rst, section M1 at its cause), the miss is closed at its cause in the development build: run 9 there, on
+the A0 database rebuilt byte for byte as release 1.0's.
+
+* Every pin of a changed net is reached on M2 only: at its A0 VIA12 with that via's A0 M2 wire, or at a VIA12
+  planned wholly inside the pin.
+* After each route of the changed nets in the held session, the router's own rule check runs on the spliced database
+  over their area. A marker at a changed pin moves that pin to its next point; one elsewhere becomes a keep-out for the
+  next round. Run 9 took three rounds (13, 2, then 0 markers at the changed nets), and no route of the whole database.
+* Each changed net's paths are then merged by layer and line, so that the extraction joins every pin. Run 7 had split
+  3 nets and failed parasitics; the ECO stage now checks this itself.
+* The GDS XOR gives 0 on M1 and on every front-end layer. No A0 net outside the ECO's own 33 nets is rerouted.
+* `make b0-signoff` passes every own check and gives SIGNOFF OPEN: 29 passed, and open is only frozen's M1 item. That
+  item lists the 47 new VIA12s, on 25 nets, although every pad lies inside its pin. Its pending row is now a 'tool:'
+  row, and the GDS XOR and scripts/eco_pads.py (0 pads past their pins, now part of `make b0-checks`) stand in for it.
 
 The figures of this README come from these runs:
 
@@ -80,13 +85,13 @@ commit b12d8fe). The A0 rows of runs 3 and 4 are the same layout.
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 | 3b3bc3a, run 3 | met |
 | coverage | 90% of lines and branches | 99.1% of lines, 98.9% of branches | 3b3bc3a, run 3 | met |
 | sign-off, A0 | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, record 17 of 17, also with --release; lock, frozen, antenna, rebuilt, levels and faults not applicable | d61f68a, release run (also 3f92160, run 4; 7beacd8, run 3) | met |
-| B0 changes | each at most 30 gates, spares only | 12 and 4 gates, all A0 spares at their A0 places; 602,528 components keep master and place | 3f92160, run B0 | met |
-| B0 front-end layers | GDS XOR 0 | 0 on well, fin, gate, gcut, active, nselect, pselect, LIG, LISD and V0 | 3f92160, run B0 | met |
-| B0 M1 | GDS XOR 0 | release 1.0: 18 differences, new VIA12 pads 0.011 um past their pins (0.0036 um2 in all); main: 23 pads on spare_40_low after the repair route, 0 differences without it but 20 routing items open (runs/eco_b0.rst runs 3 and 4) | 3f92160, run B0; main, runs 3 and 4 of runs/eco_b0.rst | open |
-| B0 scan | every chain shifts at its new length | chain 3 at 1,579 flops, chains 1,578 or 1,579 and 241; 0 mismatches | 3f92160, run B0 | met |
-| B0 spares | every type within 25 um with the used spares out | 24.5 um (SDFHx1) | 3f92160, run B0 | met |
-| B0 timing | setup and hold >= 0 in every mode and corner | func setup +9.8 ps SS, hold +4.5 ps FF, shift setup +415 ps; the changed endpoints +109 ps setup, +15.3 ps hold | 3f92160, run B0 | met |
-| sign-off, B0 | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, equiv, drc and routing among them, record 17 of 17; frozen open on layer/M1 (the listed miss); --release: SIGNOFF FAIL on it | d61f68a, release run (also 3f92160, run B0) | open |
+| B0 changes | each at most 30 gates, spares only | 12 and 4 gates, all A0 spares at their A0 places; 602,528 components keep master and place | 3f92160, run B0; main, run 9 of runs/eco_b0.rst (development build) | met |
+| B0 front-end layers | GDS XOR 0 | 0 on well, fin, gate, gcut, active, nselect, pselect, LIG, LISD and V0 | 3f92160, run B0; main, run 9 of runs/eco_b0.rst (development build) | met |
+| B0 M1 | GDS XOR 0 | main: 0 differences; 47 new VIA12 pads, all inside their pins, 0 past them; release 1.0: 18 differences, new VIA12 pads 0.011 um past their pins (0.0036 um2 in all) | main, run 9 of runs/eco_b0.rst (development build); 3f92160, run B0 | met on main; release 1.1 not yet run |
+| B0 scan | every chain shifts at its new length | chain 3 at 1,579 flops, chains 1,578 or 1,579 and 241; 0 mismatches | 3f92160, run B0; main, run 9 of runs/eco_b0.rst (development build) | met |
+| B0 spares | every type within 25 um with the used spares out | 24.5 um (SDFHx1) | 3f92160, run B0; main, run 9 of runs/eco_b0.rst (development build) | met |
+| B0 timing | setup and hold >= 0 in every mode and corner | func setup +9.8 ps SS, hold +4.5 ps FF, shift setup +415 ps; the changed endpoints +109 ps setup, +15.3 ps hold; main, run 9: sign-off setup +9.8 ps, hold +4.5 ps | 3f92160, run B0; main, run 9 of runs/eco_b0.rst (development build) | met |
+| sign-off, B0 | SIGNOFF PASS | main: SIGNOFF OPEN, 29 checks pass (parasitics, routing and lock among them), open only frozen's M1 item, a 'tool:' row; release 1.0: SIGNOFF OPEN: 28 checks pass, equiv, drc and routing among them, record 17 of 17; frozen open on layer/M1 (the listed miss); --release: SIGNOFF FAIL on it | main, run 9 of runs/eco_b0.rst (development build); d61f68a, release run (also 3f92160, run B0) | open |
 | hand-off views | GDS, LEF, Liberty SS/TT/FF, netlists, SPEF, SDC for A0 and B0 | built for both, every read-back check passing; each corner's model read into a parent: boundary slack within -12.7 to +37.1 ps of flat | d61f68a, `make views` in the release run; d447a97, `make views-parent` (runs/views_parent.rst) | met |
 ## RTL freeze
 
@@ -152,7 +157,7 @@ parent and compares its boundary slack with the flat block's.
 
 * B0 is not signed off. It ships in release 1.0 with this listed miss: M1 differs from A0 in 18 new VIA12 pads that
   reach 0.011 um past their pins (0.0036 um2 in all; every front-end layer 0). Each sits on a pin's horizontal bar, and
-  runs/eco_b0.rst has the table. On main the ECO keeps M1 exactly (run 7), and only signoff's frozen item stays open,
+  runs/eco_b0.rst has the table. On main the ECO keeps M1 exactly (run 9), and only signoff's frozen item stays open,
   as a 'tool:' row (next bullet). Until release 1.1 is run from a clean clone, that is a figure of the development
   build alone. Earlier attempts were:
   - a route of the whole database (77 differences);
