@@ -327,6 +327,9 @@ Run 9's figures, from the development build (`make b0-eco`, then `make b0-signof
   slack and record among them). Open is only frozen, on the 'tool:' row of layer/M1 (25 nets with new VIA12s). Not
   applicable: antenna, rebuilt, levels and faults. Figures: setup slack +9.8 ps, hold slack +4.5 ps, wire length
   6.7272e+05 um, power 92.572 mW.
+* `make views VIEWS_INPUT=build/chennai_gre_b0/6_final.odb VIEWS_DIR=build/chennai_gre_b0/views` at 4 threads built
+  every B0 view (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, both SDCs), and every read-back check passed.
+  These are views of the development build; the views of a 1.1 release database were not built.
 
 The trim of spare_40_low that the earlier plan named was not needed: with no whole-database route, the tie net's new
 pads are all inside their pins.
