@@ -228,3 +228,24 @@ macros. A dash means that the stage does not give the figure.
      - -
      - -
      - closure.rst
+   * - B0 ECO in held rounds with the rule check of the spliced routing, runs 5 to 9 on the rebuilt A0
+     - 59b450a (run 9; runs 5 to 8 with the faults named in the record)
+     - run 9: B0 ECO, make b0-checks, B0 sign-off (SIGNOFF OPEN on the frozen M1 'tool:' row alone, 29 passed), views
+     - +9.8 (func)
+     - -
+     - +4.5
+     - -
+     - 0 router violations; routing passes
+     - 17,056
+     - eco_b0.rst
+   * - release run 1.1: make signoff of both revisions from an empty folder, --release, B0 --record, B0 views
+     - 058bcaf (release 1.1)
+     - A0 SIGNOFF PASS, also --release, byte for byte release 1.0; B0 GDS XOR 0 on M1 and front-end layers, SIGNOFF OPEN
+       on the frozen M1 'tool:' row alone (--release: FAIL on it)
+     - +9.8 (func)
+     - 0
+     - +4.5
+     - 0
+     - 0 judged
+     - 17,056
+     - release.rst

@@ -329,7 +329,13 @@ Run 9's figures, from the development build (`make b0-eco`, then `make b0-signof
   6.7272e+05 um, power 92.572 mW.
 * `make views VIEWS_INPUT=build/chennai_gre_b0/6_final.odb VIEWS_DIR=build/chennai_gre_b0/views` at 4 threads built
   every B0 view (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, both SDCs), and every read-back check passed.
-  These are views of the development build; the views of a 1.1 release database were not built.
+  These are views of the development build.
+
+Release run 1.1 (commit 058bcaf, a clean clone, `make signoff` from an empty build folder at 8 threads; runs/release.rst,
+section Release 1.1) gave this ECO stage again with the same rounds (13, 2, then 0 markers), and its B0 DEF and
+netlist equal run 9's byte for byte (SHA-256 b59cdcda532a344e... and 12df87cee4459c6b...). Its own checks, sign-off
+verdict and figures are those of run 9, with lock not applicable in the clone (28 passed). ``make views`` on that B0
+database wrote a LEF, Liberty models and SDC files equal to run 9's byte for byte.
 
 The trim of spare_40_low that the earlier plan named was not needed: with no whole-database route, the tie net's new
 pads are all inside their pins.

@@ -1,13 +1,115 @@
 Release run
 ===========
 
-Release 1.1 candidate, stopped
-------------------------------
+Release 1.1
+-----------
 
-A clean clone of commit 5de24a3 started `make signoff` from an empty build folder at 8 threads at 17:35. It was
-stopped at 18:06, during A0 placement, for the following reason. The whole B0 sign-off of the same ECO in the
-development build (runs/eco_b0.rst, run 7) failed parasitics on 3 nets that the extraction split. The fix (run 9 there)
-changes the ECO stage, so that candidate could not be the release. Release 1.1 has not been run.
+Release 1.1 is commit 058bcaf. One `make signoff` in a clean clone of that commit built and signed off both revisions
+from an empty build folder, at 8 threads, from 21:05 to 00:29 (3 h 24 min). It had the machine to itself up to A0's
+sign-off; from 23:40 the A0 ``--release`` run (4 cores) went beside its B0 part, the ECO stage included, whose DEF and
+netlist still equal run 9's byte for byte. It ended::
+
+  make signoff: A0 passed, B0 did not pass
+
+That line is expected for this release: B0's sign-off is SIGNOFF OPEN on the 'tool:' row of frozen's M1 item alone,
+and `make b0-signoff` counts only SIGNOFF PASS as passed. A0 gave SIGNOFF PASS with every own check passing. B0 passed
+every own check, among them the GDS XOR with 0 differences on M1 and on every front-end layer.
+
+Stages
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Ended
+     - Result
+   * - A0 synthesis to GDS
+     - 22:58, 113 min after the start
+     - synthesized netlist, final DEF and final netlist equal release 1.0's byte for byte (SHA-256 2066506f5748f67c...,
+       83a771886d050423... and edfe0e0d1327361a...); detailed route 34 min, peak 19.6 GB. The GDS equals the A0 GDS of
+       the development build (same DEF) in KLayout's strmcmp (exit 0); its bytes differ only in the GDS date records
+       that the stream writer stamps
+   * - A0 `make check-final` and sign-off
+     - 23:30
+     - every own check passed; SIGNOFF PASS, 28 passed, record 17 of 17
+   * - B0 RTL copy, patch and resynthesis
+     - 23:35
+     -
+   * - B0 ECO stage
+     - 23:46, 10 min
+     - 3 rounds of the held route: 13, 2, then 0 markers at the changed nets (130, 142 and 152 s); no route of the
+       whole database; 0 unrouted nets; 0 new M1 pads past their pins. The B0 DEF and netlist equal those of run 9 of
+       runs/eco_b0.rst byte for byte (SHA-256 b59cdcda532a344e... and 12df87cee4459c6b...)
+   * - B0 GDS and `make b0-checks`
+     - about 00:01
+     - gate count passed (12 and 4 gates, all spares, 602,528 components keep master and place); GDS XOR passed:
+       0 differences on M1 and on well, fin, gate, gcut, active, nselect, pselect, LIG, LISD and V0; pads: 47 new
+       VIA12 pads, 47 inside their pins, 0 past them; scan shift passed (chain 3 at 1,579 flops, 0 mismatches);
+       floorplan and chains passed; spare coverage passed (24.5 um, SDFHx1)
+   * - B0 sign-off
+     - 00:29
+     - SIGNOFF OPEN, 28 passed, open: frozen (layer/M1, the 'tool:' row); record 17 of 17; setup +9.8 ps, hold
+       +4.5 ps
+
+In the clone, lock reads as not applicable, since a clean clone has no lock to compare with; in the project folder the
+same B0 layout (run 9 of runs/eco_b0.rst) gave 29 passed with lock among them.
+
+`scripts/eco_pads.py rerouted` on the clone's A0 and B0 DEFs: 0 A0 nets rerouted outside the ECO's 33 routed nets, and
+16 new nets.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - A0, `make signoff` of 058bcaf from an empty folder
+     - SIGNOFF PASS, 28 passed, own checks passed
+   * - A0, ``signoff run --release`` on that build
+     - SIGNOFF PASS with the release bars: 28 passed, record 17 of 17
+   * - B0, `make signoff` of 058bcaf from an empty folder
+     - SIGNOFF OPEN, 28 passed, open only frozen's M1 item (the 'tool:' row); every own check passed
+   * - B0, ``signoff run --release`` on that build
+     - SIGNOFF FAIL: 28 passed, record 17 of 17; frozen failed on layer/M1, the 'tool:' row (the release bars allow no open item)
+   * - B0, ``signoff run --record`` on that build
+     - SIGNOFF OPEN: 27 passed, frozen open on layer/M1 (the 'tool:' row); record not compared, since this run wrote the 15 B0 figures of runs/signoff.csv (wire length 672,722 um and power 92.5718 mW changed, the rest equal)
+
+The last lines of the three sign-off runs of `make signoff` and ``--release``::
+
+  SIGNOFF PASS chennai_gre: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF OPEN chennai_gre-b0 (not signed off): 28 passed; open: frozen; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL chennai_gre-b0 (not signed off): 28 passed; failed: frozen; not applicable: lock, antenna, rebuilt, levels, faults
+
+and the B0 frozen item, which reads FAIL in place of OPEN under ``--release`` (the reason is the pending row's,
+shortened here)::
+
+  OPEN  frozen       8 of 9 items passed, 431 s
+          fail layer/M1: 25 changes: _008070_ (VIA12 new at 48.303 96.471), _008071_ (VIA12 new at 48.303 96.201), ...
+          [open: tool: the item counts every new VIA12 as an M1 change, also where its M1 pad lies wholly on the A0 pin, ...]
+
+The A0 ``--release`` run went from 23:40 to 00:26, at 4 cores, beside the B0 part of `make signoff`. The B0
+``--release`` and ``--record`` runs went side by side from 00:34 to 01:12, at 5 cores each, beside the B0 views. Each
+had the highest OOM score, and none was ended.
+
+Views
+~~~~~
+
+``make views`` of 058bcaf in the clone, on the B0 database, built every view in 7.6 min (abstract 29 s, each corner's
+model about 90 s in a session of its own, each mode's constraints about 77 s). All 57 read-back checks printed ok and
+none FAIL. The LEF, the three Liberty models and the two SDC files equal those of the development build's B0 views
+byte for byte (SHA-256). A0's views were not built again: A0's layout is release 1.0's, whose views are recorded
+below.
+
+Candidate that was stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before release run 1.1, a clean clone of commit 5de24a3 started `make signoff` from an empty build folder at 8 threads
+at 17:35. It was stopped at 18:06, during A0 placement, for the following reason. The whole B0 sign-off of the same ECO
+in the development build (runs/eco_b0.rst, run 7) failed parasitics on 3 nets that the extraction split. The fix (run 9
+there) changes the ECO stage, so that candidate could not be the release.
 
 Release 1.0
 -----------

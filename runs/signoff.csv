@@ -24,8 +24,8 @@ chennai_gre-b0,exceptions,10
 chennai_gre-b0,hold_slack_ns,0.004487
 chennai_gre-b0,max_delays_ns,1.176
 chennai_gre-b0,period_ns,1.176
-chennai_gre-b0,power_mw,92.5717
+chennai_gre-b0,power_mw,92.5718
 chennai_gre-b0,setup_slack_ns,0.009824
 chennai_gre-b0,synth_cells,118299
 chennai_gre-b0,timed_endpoints,47318
-chennai_gre-b0,wire_length_um,672661
+chennai_gre-b0,wire_length_um,672722

@@ -14,37 +14,42 @@ and M2 to M4 drawn, supply straps left out. `make picture-final` draws it from t
 
 ## Status
 
-Release 1.0 is commit d61f68a. One `make signoff` in a clean clone of it built both revisions from an empty build
-folder in 3 h 24 min at 8 threads (runs/release.rst):
+Release 1.1 is commit 058bcaf. One `make signoff` in a clean clone of it built both revisions from an empty build
+folder in 3 h 24 min at 8 threads, with the machine to itself up to A0's sign-off (runs/release.rst, section Release
+1.1):
 
-* A0 passes: every project check of `make check-final` and SIGNOFF PASS, also with `signoff run --release`.
-* B0, the metal-only respin built from the routed A0 database, passes every own check and sign-off item but one listed
-  miss: 18 new VIA12 pads reach past their pins, so M1 differs from A0 in 18 slivers of 0.018 by 0.011 um. The GDS XOR
-  finds every front-end layer equal and fails on M1, and signoff's frozen check stays open on M1 (signoff/pending):
-  SIGNOFF OPEN, and SIGNOFF FAIL with `--release`, whose bars allow no open item.
+* A0 passes: every project check of `make check-final` and SIGNOFF PASS, also with `signoff run --release`. Its
+  synthesized netlist, final DEF and final netlist are release 1.0's byte for byte (SHA-256), so A0 is unchanged.
+* B0, the metal-only respin built from the routed A0 database, keeps M1 as A0 drew it: the GDS XOR finds 0 differences
+  on M1 and on every front-end layer, all 47 new VIA12 pads lie inside their pins and none reaches past one, and no A0
+  net outside the ECO's own 33 nets is rerouted. Every own check of `make b0-checks` passes (gate count, XOR, pads,
+  scan shift, floorplan and chains, spare coverage).
+* B0 is not SIGNOFF PASS. Its sign-off is SIGNOFF OPEN with one open item, signoff's frozen item on layer/M1: it counts
+  each of the 47 new VIA12s as an M1 change, although every pad lies inside its pin and the M1 mask is A0's. The
+  pending row of that item starts with 'tool:', and the GDS XOR stands in for it (see the open items). With
+  `--release`, whose bars allow no open item, B0 gives SIGNOFF FAIL on that row.
 
-Release 1.1, which is to close that miss, is not made yet. Its release run is the next step, and a first candidate
-(commit 5de24a3) was stopped during A0 placement, for the reason given below (runs/release.rst). On main
-(runs/eco_b0.rst, section M1 at its cause), the miss is closed at its cause in the development build: run 9 there, on
-the A0 database rebuilt byte for byte as release 1.0's.
+Release 1.0 (commit d61f68a) shipped B0 with 18 new VIA12 pads 0.011 um past their pins (0.0036 um2 of M1). Release
+1.1 closes that miss at its cause (runs/eco_b0.rst, section M1 at its cause, run 9):
 
 * Every pin of a changed net is reached on M2 only: at its A0 VIA12 with that via's A0 M2 wire, or at a VIA12
   planned wholly inside the pin.
 * After each route of the changed nets in the held session, the router's own rule check runs on the spliced database
   over their area. A marker at a changed pin moves that pin to its next point; one elsewhere becomes a keep-out for the
-  next round. Run 9 took three rounds (13, 2, then 0 markers at the changed nets), and no route of the whole database.
-* Each changed net's paths are then merged by layer and line, so that the extraction joins every pin. Run 7 had split
-  3 nets and failed parasitics; the ECO stage now checks this itself.
-* The GDS XOR gives 0 on M1 and on every front-end layer. No A0 net outside the ECO's own 33 nets is rerouted.
-* `make b0-signoff` passes every own check and gives SIGNOFF OPEN: 29 passed, and open is only frozen's M1 item. That
-  item lists the 47 new VIA12s, on 25 nets, although every pad lies inside its pin. Its pending row is now a 'tool:'
-  row, and the GDS XOR and scripts/eco_pads.py (0 pads past their pins, now part of `make b0-checks`) stand in for it.
+  next round. The release run took three rounds (13, 2, then 0 markers at the changed nets), and no route of the whole
+  database.
+* Each changed net's paths are then merged by layer and line, so that the extraction joins every pin. Run 7 of runs/eco_b0.rst
+  had split 3 nets and failed parasitics; the ECO stage now checks this itself.
 
 The figures of this README come from these runs:
 
-* Release run (runs/release.rst): `make signoff` of commit d61f68a from an empty build folder in a clean clone, then
-  `signoff run --release` on both revisions and `make views` on both. Its A0 is byte for byte the third pass's layout,
-  and its B0 byte for byte that of run B0.
+* Release run 1.1 (runs/release.rst, section Release 1.1): `make signoff` of commit 058bcaf from an empty build
+  folder in a clean clone, then `signoff run --release` on both revisions, `signoff run signoff/chennai_gre_b0.toml
+  --record` (the B0 rows of runs/signoff.csv) and `make views` on B0. Its A0 is byte for byte release 1.0's and the
+  third pass's layout, and its B0 byte for byte that of run 9 of runs/eco_b0.rst.
+* Release run 1.0 (runs/release.rst, section Release 1.0): `make signoff` of commit d61f68a from an empty build folder
+  in a clean clone, then `signoff run --release` on both revisions and `make views` on both. Its A0 is byte for byte
+  the third pass's layout, and its B0 byte for byte that of run B0.
 * Run 3, the third pass (runs/closure.rst): `make signoff` from an empty build folder in a clean clone of commit
   774e465, at 8 threads, with the final report of commit f03634b.
 * Run 4, the first release attempt (runs/release.rst): a clean clone of commit eb05990 rebuilt A0 from an empty folder,
@@ -57,7 +62,7 @@ first synthesis's count.
 
 ## Targets and measured results
 
-The release run and runs 3, 4 and B0 are those of the status above. Run 2 is the second pass of the first full pass (runs/first_pass.rst,
+The release runs 1.1 and 1.0 and runs 3, 4 and B0 are those of the status above. Run 2 is the second pass of the first full pass (runs/first_pass.rst,
 commit b12d8fe). The A0 rows of runs 3 and 4 are the same layout.
 
 | Target | Required | Measured | Commit, run | Status |
@@ -84,15 +89,15 @@ commit b12d8fe). The A0 rows of runs 3 and 4 are the same layout.
 | power | estimate | 92.6 mW at TT on the workload, 61.3 mW of it in the macros (typical-only views, an estimate) | 774e465, run 3 | - |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 | 3b3bc3a, run 3 | met |
 | coverage | 90% of lines and branches | 99.1% of lines, 98.9% of branches | 3b3bc3a, run 3 | met |
-| sign-off, A0 | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, record 17 of 17, also with --release; lock, frozen, antenna, rebuilt, levels and faults not applicable | d61f68a, release run (also 3f92160, run 4; 7beacd8, run 3) | met |
-| B0 changes | each at most 30 gates, spares only | 12 and 4 gates, all A0 spares at their A0 places; 602,528 components keep master and place | 3f92160, run B0; main, run 9 of runs/eco_b0.rst (development build) | met |
-| B0 front-end layers | GDS XOR 0 | 0 on well, fin, gate, gcut, active, nselect, pselect, LIG, LISD and V0 | 3f92160, run B0; main, run 9 of runs/eco_b0.rst (development build) | met |
-| B0 M1 | GDS XOR 0 | main: 0 differences; 47 new VIA12 pads, all inside their pins, 0 past them; release 1.0: 18 differences, new VIA12 pads 0.011 um past their pins (0.0036 um2 in all) | main, run 9 of runs/eco_b0.rst (development build); 3f92160, run B0 | met on main; release 1.1 not yet run |
-| B0 scan | every chain shifts at its new length | chain 3 at 1,579 flops, chains 1,578 or 1,579 and 241; 0 mismatches | 3f92160, run B0; main, run 9 of runs/eco_b0.rst (development build) | met |
-| B0 spares | every type within 25 um with the used spares out | 24.5 um (SDFHx1) | 3f92160, run B0; main, run 9 of runs/eco_b0.rst (development build) | met |
-| B0 timing | setup and hold >= 0 in every mode and corner | func setup +9.8 ps SS, hold +4.5 ps FF, shift setup +415 ps; the changed endpoints +109 ps setup, +15.3 ps hold; main, run 9: sign-off setup +9.8 ps, hold +4.5 ps | 3f92160, run B0; main, run 9 of runs/eco_b0.rst (development build) | met |
-| sign-off, B0 | SIGNOFF PASS | main: SIGNOFF OPEN, 29 checks pass (parasitics, routing and lock among them), open only frozen's M1 item, a 'tool:' row; release 1.0: SIGNOFF OPEN: 28 checks pass, equiv, drc and routing among them, record 17 of 17; frozen open on layer/M1 (the listed miss); --release: SIGNOFF FAIL on it | main, run 9 of runs/eco_b0.rst (development build); d61f68a, release run (also 3f92160, run B0) | open |
-| hand-off views | GDS, LEF, Liberty SS/TT/FF, netlists, SPEF, SDC for A0 and B0 | built for both, every read-back check passing; each corner's model read into a parent: boundary slack within -12.7 to +37.1 ps of flat | d61f68a, `make views` in the release run; d447a97, `make views-parent` (runs/views_parent.rst) | met |
+| sign-off, A0 | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, record 17 of 17, also with --release; lock, frozen, antenna, rebuilt, levels and faults not applicable | 058bcaf, release run 1.1; d61f68a, release run 1.0 (also 3f92160, run 4; 7beacd8, run 3) | met |
+| B0 changes | each at most 30 gates, spares only | 12 and 4 gates, all A0 spares at their A0 places; 602,528 components keep master and place | 058bcaf, release run 1.1 | met |
+| B0 front-end layers | GDS XOR 0 | 0 on well, fin, gate, gcut, active, nselect, pselect, LIG, LISD and V0 | 058bcaf, release run 1.1 | met |
+| B0 M1 | GDS XOR 0 | 0 differences; 47 new VIA12 pads, all inside their pins, 0 past them; 0 A0 nets rerouted outside the ECO's 33 nets (release 1.0: 18 differences, pads 0.011 um past their pins, 0.0036 um2 in all) | 058bcaf, release run 1.1 (release 1.0: d61f68a) | met |
+| B0 scan | every chain shifts at its new length | chain 3 at 1,579 flops, chains 1,578 or 1,579 and 241; 0 mismatches | 058bcaf, release run 1.1 | met |
+| B0 spares | every type within 25 um with the used spares out | 24.5 um (SDFHx1) | 058bcaf, release run 1.1 | met |
+| B0 timing | setup and hold >= 0 in every mode and corner | sign-off: func setup +9.8 ps SS, hold +4.5 ps FF, shift setup +415.6 ps SS; the changed endpoints, read in run B0 (same B0 netlist, the route of release 1.0): +109 ps setup, +15.3 ps hold | 058bcaf, release run 1.1; 3f92160, run B0 | met |
+| sign-off, B0 | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (equiv, lvs, parasitics, routing, drc and slack among them; lock not applicable in a clone, and passed on the same layout in the project folder), record 17 of 17; open only frozen's M1 item, a 'tool:' row (the GDS XOR stands in); --release: SIGNOFF FAIL on that row | 058bcaf, release run 1.1; main, run 9 of runs/eco_b0.rst (lock) | open (tool: row) |
+| hand-off views | GDS, LEF, Liberty SS/TT/FF, netlists, SPEF, SDC for A0 and B0 | built for both, every read-back check passing (B0 of 1.1: 57 checks, views equal to run 9's byte for byte); each corner's model read into a parent: boundary slack within -12.7 to +37.1 ps of flat | B0: 058bcaf, release run 1.1, `make views`; A0: d61f68a, `make views` in release run 1.0; d447a97, `make views-parent` (runs/views_parent.rst) | met |
 ## RTL freeze
 
 The RTL is frozen at commit 4a8e456 with LANES = 4: 120,698 synthesized cells (18,759 um2 with the macros) and 11,298
@@ -144,10 +149,11 @@ simulation, and hold at every SRAM input), and the whole `signoff run signoff/ch
 the routed A0 database and signs it off (`make b0-signoff`): the patched RTL copy and its resynthesis, the ECO stage,
 the B0 GDS, the B0 checks (`make b0-checks`: gate count, GDS layer XOR, scan shift, floorplan and chains, spare
 coverage without the used spares) and `signoff run signoff/chennai_gre_b0.toml`. Every stage follows its inputs by
-content. From an empty build folder, the whole `make signoff` of both revisions took 3 h 24 min in the release run:
-A0 to GDS 108 minutes (synthesis 5, floorplan 1, placement 29, clock tree 10, global route 23, detailed route 36, final and GDS 4),
-its checks and sign-off 29, the B0 resynthesis 5, the B0 ECO 22 (route of the changed nets and repair route), the B0
-GDS and own checks about 12, and the B0 sign-off 28. The
+content. From an empty build folder, the whole `make signoff` of both revisions took 3 h 24 min in release run 1.1:
+A0 to GDS 113 minutes (synthesis 5, floorplan 1, placement 28, clock tree 9, global route 25, detailed route 41 with
+34 in the router itself, final and GDS 5), its checks and sign-off 31, the B0 resynthesis 5, the B0 ECO 13 (three
+rounds of the held route of the changed nets and their rule checks, then the spare database), the B0 GDS and own
+checks about 12, and the B0 sign-off 28. The
 stages are also targets of their own: `make synth`, `floorplan`, `place`, `cts`, `groute`, `droute`, `final`, `gds`,
 `b0-eco` and `b0-gds`. `make picture-final` draws the routed design, and `make views` writes the hand-off views of the
 integration notes (with VIEWS_INPUT and VIEWS_DIR for B0), and `make views-parent` reads each corner's model into a
@@ -155,11 +161,10 @@ parent and compares its boundary slack with the flat block's.
 
 ## Open items and known weaknesses
 
-* B0 is not signed off. It ships in release 1.0 with this listed miss: M1 differs from A0 in 18 new VIA12 pads that
-  reach 0.011 um past their pins (0.0036 um2 in all; every front-end layer 0). Each sits on a pin's horizontal bar, and
-  runs/eco_b0.rst has the table. On main the ECO keeps M1 exactly (run 9), and only signoff's frozen item stays open,
-  as a 'tool:' row (next bullet). Until release 1.1 is run from a clean clone, that is a figure of the development
-  build alone. Earlier attempts were:
+* B0 is not SIGNOFF PASS. In release 1.1 its M1 equals A0's (GDS XOR 0, 47 new VIA12 pads all inside their pins),
+  and the only open sign-off item is frozen's M1 item, a 'tool:' row (next bullet); `signoff run --release` therefore
+  gives SIGNOFF FAIL on B0. Release 1.0 had shipped B0 with 18 new VIA12 pads 0.011 um past their pins (0.0036 um2 of
+  M1; runs/eco_b0.rst has the table). The attempts before the route that keeps M1 were:
   - a route of the whole database (77 differences);
   - M1 obstructions around the pins (did not converge);
   - the router's via-in-pin option on the whole database (DRT-1231 on untouched pins);
@@ -169,13 +174,17 @@ parent and compares its boundary slack with the flat block's.
 * signoff's frozen check counts every new VIA12 as an M1 change, also where its pad lies inside the pin. Its M1 item
   therefore stays open for any spare-cell ECO on this kit, which is a fault of the tool. The GDS layer XOR
   (scripts/xor_gds.py) judges the M1 geometry, and scripts/eco_pads.py shows each new pad inside its pin. The pending
-  row says so with a reason that starts with 'tool:'.
+  row says so with a reason that starts with 'tool:'. signoff 1.6d, the version on this machine, was tried again on
+  release 1.1's B0 and still lists the 25 nets with new VIA12s.
 * The ECO's held session does not see corner spacing between its new wires and the held A0 wiring. The check of the
   spliced routing finds such spacings, and keep-outs move the new wires off them. If the rounds (at most 8) still
   leave markers, the stage falls back to a route of the whole database, which draws pads past pins again, and the
   M1 checks then fail.
 * A0's detailed route needs about 19 GB, and the B0 ECO's whole-database repair route, now only its last resort, about
-  20 GB: `make signoff` needs the machine to itself for those stages. The first release attempt's B0 part was ended there for lack of memory beside other runs.
+  20 GB: `make signoff` needs the machine to itself for those stages. The first release attempt's B0 part was ended
+  there for lack of memory beside other runs. Release run 1.1 peaked at 19.6 GB in A0's detailed route.
+* The GDS writer stamps the date into the GDS, so two builds of one layout differ in those bytes: A0's GDS of release
+  1.1 equals the earlier build's in KLayout's strmcmp, while its DEF and netlists are equal byte for byte.
 * Two mutant survivors, 13 (a reset value that the list start always loads first) and 91 (a clock-gate enable that
   only saves power), are argued equivalent in runs/bench_weaknesses.rst, not caught. The bench sees only ports, so
   neither a gated-clock nor a written-before-read assertion can stand in it.
