@@ -140,8 +140,8 @@ read where it lies, in `$FLOW_HOME/platforms/asap7`.
 (`make ci-flow`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the floorplan and scan check, the spare coverage and SLVT share checks and the scan shift
 simulation on that placement, `signoff run --early` on the placed database, and the check that the B0 hooks survive
-synthesis (`make check-b0-hooks`). On a clean clone of commit 61b4643 with an empty HOME it passed 6 of 6 steps in
-30 minutes (1,819 s), with the release run beside it on this machine.
+synthesis (`make check-b0-hooks`). On a clean clone of commit 22ff77e with an empty HOME it passed 6 of 6 steps in
+31 minutes (1,830 s), alone on this machine.
 
 `make signoff` builds every stage from synthesis to GDS, runs the project's own checks (`make check-final`: floorplan,
 pins and chains, spare coverage, SLVT share, scan shift through every chain of the final netlist, the four-state reset
