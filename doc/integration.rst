@@ -219,8 +219,9 @@ Clocks and resets
      - 56 and 8 ps
      - result stream, readback request, readback stream, scan chain 7
 
-The two clocks are asynchronous, and every path between them inside the block goes through a synchronizer or a FIFO
-with Gray pointers.
+The two clocks are asynchronous, and every path between them inside the block goes through a synchronizer or a FIFO with
+Gray pointers. The block is specified for these periods. Its function also holds with either clock slower, as long as
+the clk_sched period lies between 0.6 and 4 times the clk_core period.
 
 Each clock has its own tree inside the block, with the SRAM clock pins on the register tree. In the latest pass the
 mean arrival at the port registers is 272 ps for clk_core and 167 ps for clk_sched at SS (202 and 126 ps at TT, 164
@@ -238,10 +239,10 @@ derivative of this block should bound the tree's sink clusters to about 40 um ac
 The resets rst_core_n and rst_sched_n are active low and may be asserted with no phase relation to either clock. Each
 passes a two-flop reset synchronizer in its own domain, with no asynchronous clear, and is also synchronized into the
 other domain, so either pin resets the whole block. Both clocks must therefore run while a reset pin is low. A reset pin
-must stay low for at least 8 periods of the slower clock, which is 15 ns at the functional clocks. After the later
-reset pin rises, s_axis_tready rises within 12 clk_core cycles and rb_req_ready within 10 clk_sched cycles, and no port
-accepts a transfer while the logic behind it is in reset. The Chennai-GRE interface, section Resets, states what a reset
-clears and what happens to transfers in the cycles around it.
+must stay low for at least 8 periods of the slower clock, which is 15 ns at the functional clocks. At the functional
+clocks, s_axis_tready rises within 12 clk_core cycles after the later reset pin rises and rb_req_ready within 10
+clk_sched cycles. No port accepts a transfer while the logic behind it is in reset. The Chennai-GRE interface, section
+Resets, states what a reset clears and what happens to transfers in the cycles around it.
 
 Port timing
 -----------

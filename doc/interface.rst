@@ -154,7 +154,7 @@ Input packets
 -------------
 
 An input packet starts with a header beat and ends at the beat with s_axis_tlast high. Bits 3 to 0 of the header give
-the packet type.
+the packet type. In every beat of every packet, the bits outside the fields of the tables below are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -197,9 +197,9 @@ that is shorter writes only what it delivered, and nothing flags it. With k beat
        entry is the one that the candidate store holds at that position from an earlier list. After power-up such an
        entry is undefined.
 
-s_axis_tready comes from a flip-flop that expects the rest of a short list, so the beat right after that list's tlast
-can be accepted in the next cycle. That beat then waits in the block until the list ends, and s_axis_tready stays low
-until then.
+s_axis_tready comes from a flip-flop, and it falls for one cycle after a list's expected last beat, not after its tlast.
+The beat right after the tlast of a short or a long list can therefore be accepted in the next cycle. That beat then
+waits in the block until the list ends, and s_axis_tready stays low until then.
 
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
@@ -220,10 +220,10 @@ Configuration packet
      - 32f+27 : 32f
      - capacity table entry 4(b-1)+f, for field f = 0 to 3 of beat b
 
-Unused bits are ignored. A capacity table entry is 28 bits: the base rate in bits 27 to 12 (unsigned, 4 integer and 12
-fraction bits, in bit/s/Hz) and the slope in bits 11 to 0 (rate gained across one segment, same units). The reference model
-writes the table of log2(1 + SINR) that the tests use, and any other table can be loaded. The noise variance and the table
-take effect for the next candidate list.
+A capacity table entry is 28 bits: the base rate in bits 27 to 12 (unsigned, 4 integer and 12 fraction bits, in
+bit/s/Hz) and the slope in bits 11 to 0 (rate gained across one segment, same units). The reference model writes the
+table of log2(1 + SINR) that the tests use, and any other table can be loaded. The noise variance and the table take
+effect for the next candidate list.
 
 Channel packet
 ~~~~~~~~~~~~~~
@@ -283,22 +283,24 @@ A group entry is 64 bits:
    * - 59:52
      - group tag, returned with the result
    * - 63:60
-     - reserved, ignored
+     - reserved
 
 A group is bad when C is 0 or above 8, or when one of its first C users is not loaded. A bad group is evaluated on zero
 columns: its result has the error bit set, no active layer and a zero rate, and it takes its R-store slot like any other.
 A user may appear twice in one group. The second copy's downdated norm then holds only rounding residue, and its
 layer reports a saturated reciprocal square root only where that norm is clamped to zero.
 
-The list starts when its last beat is accepted. Its groups are evaluated in list order, and each gives one result packet.
+The list starts when its tlast beat is accepted, which for a long list is the last of its extra beats. Its groups are
+evaluated in list order, and each gives one result packet.
 
 Input while a list runs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-From the acceptance of a candidate list's last beat until that list's last result has entered the result FIFO, the list
-is running, and s_axis_tready stays low. A packet of any type therefore waits at the port until the list ends, so every
-group of a list sees the channels, noise variance and table that were loaded before the list, and no packet is split. An
-empty list (N = 0) does not run.
+From the acceptance of a candidate list's tlast beat until that list's last result has entered the result FIFO, the list
+is running, and s_axis_tready stays low. The one exception is the beat right after a short or a long list, as section
+Packets of the wrong length describes. A packet of any type therefore waits until the list ends, so every group of a
+list sees the channels, noise variance and table that were loaded before the list, and no packet is split. An empty list
+(N = 0) does not run.
 
 Result packet
 -------------
@@ -359,8 +361,9 @@ R store and readback
 --------------------
 
 The R store holds 16 slots. The n-th group evaluated since the last core reset (n from 0) goes to slot n mod 16, so the
-slot of a group is in its result header. A slot is open from its group's first channel read until the group's result
-enters the result FIFO, and complete after that. The other 15 slots can be read back.
+slot of a group is in its result header. A slot is open from the cycle in which the sequencer claims it, at least 3
+clk_core cycles before its group's first channel read, until the group's result enters the result FIFO, and complete
+after that. The other 15 slots can be read back.
 
 Request
 ~~~~~~~
@@ -375,13 +378,20 @@ Slot interlock
 Every readback packet describes exactly one group:
 
 * A request for the open slot waits until that slot is complete, and then returns the group just completed.
-* While a readback reads a slot, the sequencer does not open that slot for a new group: the next group waits before its
+* While a readback reads a slot, the sequencer does not claim that slot for a new group: the next group waits before its
   first channel read. A readback stalled by m_axis_rb_tready therefore stalls the evaluation too, once the sequencer
   reaches that slot.
-* Where the sequencer opens a slot in the same clk_core cycle in which the readback would take it, the sequencer wins,
+* Where the sequencer claims a slot in the same clk_core cycle in which the readback would take it, the sequencer wins,
   and the request waits for the new group.
 * A slot that no group has completed since the last core reset returns 16 beats of zeros. Its valid bit (word 0 bit 24)
   is then 0, and it is 1 in every slot that holds a group.
+
+A readback takes its slot in the clk_core cycle that starts on the third clk_core edge after the clk_sched edge that
+follows its request's transfer, or one edge later when the synchronizer resolves late. On an idle block the sequencer
+claims the slot of a list's first group in the clk_core cycle that starts on the eighth clk_core edge after the edge on
+which the tlast beat of a list of exact length transfers. At the functional clocks, a request for that slot that
+transfers more than about 4.0 ns (3.4 clk_core cycles) after that tlast beat therefore returns the new group, and one
+that transfers earlier returns what the slot held before.
 
 Readback packet
 ~~~~~~~~~~~~~~~
@@ -461,21 +471,26 @@ domain, and either reset clears the whole block:
    * - both
      - the same
 
-The SRAM contents are not cleared, but nothing stored before the reset can be read afterwards: a user must be loaded
-again, and a slot returns zeros until a new group completes in it. The configuration (noise variance and table) is
-not kept either: the noise variance register returns to 0, and the table is read from its SRAM as it stands, so a
-configuration packet must be sent before the first list after a reset.
+The SRAM contents are not cleared, but the users and slots stored before the reset cannot be read afterwards. A user
+must be loaded again, and a slot returns zeros until a new group completes in it. The candidate store keeps its entries,
+including those of a list whose tlast beat transferred before the reset pin fell, so a short list after the reset runs
+on them. The configuration (noise variance and table) is not kept: the noise variance register returns to 0, and the
+table is read from its SRAM as it stands, so a configuration packet must be sent before the first list after a reset.
 
-A reset pin must stay low for at least 8 periods of the slower clock (15 ns at the functional clocks). That covers the
-own synchronizer, the synchronizer into the other domain, the reset distribution register and the clock gates, whose
-enables take the reset. The longest chain, from rst_core_n to the core-side registers of the crossings, needs the pin low
-for 7 clk_core periods plus one clk_sched period (10.1 ns). A shorter pulse may be missed or may reset only one domain.
+The block is specified for the functional clocks, clk_core at 850 MHz and clk_sched at 533 MHz. Its function also holds
+with either clock slower, as long as the clk_sched period lies between 0.6 and 4 times the clk_core period. A reset pin
+must stay low for at least 8 periods of the slower clock (15 ns at the functional clocks). That covers the own
+synchronizer, the synchronizer into the other domain, the reset distribution register and the clock gates, whose enables
+take the reset. The longest chain, from rst_core_n to the core-side registers of the crossings, needs the pin low for 7
+clk_core periods plus one clk_sched period (10.1 ns). A shorter pulse may be missed or may reset only one domain.
 
 s_axis_tready is low while the clk_core logic is in reset, and rb_req_ready while the clk_sched logic is. Each domain
 also takes the other domain's reset, so s_axis_tready stays low until both domains are out of reset. The clk_sched logic
 leaves reset a few clk_core cycles before the core logic, so rb_req_ready can rise first. A request that transfers then is
-held in the handshake and served once the core logic is out of reset, so it is never lost. s_axis_tready rises within 12
-clk_core cycles of the rising edge of the later reset pin, and rb_req_ready within 10 clk_sched cycles. A transfer offered
+held in the handshake and served once the core logic is out of reset, so it is never lost. At the functional clocks,
+s_axis_tready rises within 12 clk_core cycles of the rising edge of the later reset pin, and rb_req_ready within 10
+clk_sched cycles. With a slower clk_sched, s_axis_tready rises later, because it waits for the clk_sched side's
+synchronizer. A transfer offered
 in the first cycle in which the ready is high is accepted. A transfer in the cycles after a reset pin falls and before
 its synchronizers have acted (up to 5 clk_core cycles for rst_core_n, and up to 5 cycles of each clock for rst_sched_n)
 may be accepted and then lost, and output beats already in a FIFO can still leave then, so a packet may be cut short.
@@ -534,12 +549,14 @@ Result latency
 ~~~~~~~~~~~~~~
 
 On an idle block, the first beat of a one-group list's result enters the result FIFO exactly 400 clk_core cycles after
-the clk_core edge on which the list's last beat transfers: 11 cycles to the first channel read and 389 from there to the
-FIFO. The figure does not depend on the group's users, user count or data. m_axis_res_tvalid then rises on the third
-clk_sched edge after that write (two synchronizer stages and the output register), so the time from the transfer to the
-rise lies between 400 clk_core cycles plus 2 clk_sched cycles and 400 clk_core cycles plus 3 clk_sched cycles, which is
-474.2 to 476.0 ns at the functional clocks. The latency figure is that time in clk_core cycles, rounded up, and is 404
-or 405 at the functional clocks.
+the clk_core edge on which the list's tlast beat transfers: 11 cycles to the first channel read and 389 from there to
+the FIFO. When the tlast beat carries no entry (a list of its header alone, or a long list), the figure is 399 cycles,
+10 to the first channel read, because the list then starts without waiting for the write of its last entry. The figure
+does not depend on the group's users, user count or data. m_axis_res_tvalid then rises on the third clk_sched edge after
+that write (two synchronizer stages and the output register). For a 400-cycle list the time from the transfer to the
+rise therefore lies between 400 clk_core cycles plus 2 clk_sched cycles and 400 clk_core cycles plus 3 clk_sched cycles,
+which is 474.2 to 476.0 ns at the functional clocks. The latency figure is that time in clk_core cycles, rounded up, and
+is 404 or 405 at the functional clocks.
 
 The result writer refuses a result while the result FIFO, as seen through the crossing, has fewer than two free
 entries, and in the cycle after it has taken one. A refused group waits with its result, and the groups behind it wait

@@ -56,11 +56,11 @@ Data flow
      -
 
 A channel packet's four data beats each carry one sample for every lane, so the four banks are written in parallel.
-A candidate list's last beat starts the list. The sequencer reads each group's entry, checks it, and loads its up to
-eight columns from the channel banks into the free half of the working banks, while the squared-magnitude units form
-the initial norms. The QR then steps through the columns, the capacity unit maps each pivot norm as it is picked, and
-the sequencer writes the slot's 32 words into the R store and hands the result to the result writer, which puts it into
-the result FIFO towards clk_sched.
+A candidate list's tlast beat starts the list, also for a long list after its extra beats. The sequencer reads each
+group's entry, checks it, and loads its up to eight columns from the channel banks into the free half of the working
+banks, while the squared-magnitude units form the initial norms. The QR then steps through the columns, the capacity
+unit maps each pivot norm as it is picked, and the sequencer writes the slot's 32 words into the R store and hands the
+result to the result writer, which puts it into the result FIFO towards clk_sched.
 
 Numerics
 --------
