@@ -24,7 +24,7 @@ SETUP := flow/setup.tcl flow/settings.tcl flow/libraries.tcl $(GRADE_FILES)
 SDC := constraints/chennai_gre.sdc
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan place cts groute droute final gds signoff signoff-900 check-final check-vt-share scan-shift four-state checks check-floorplan check-b0-hooks check-spares ci-flow early picture picture-final clean-flow FORCE
+.PHONY: all synth floorplan place cts groute droute final gds signoff signoff-900 check-final check-vt-share scan-shift four-state reset-cross reset-cross-a0 reset-windows checks check-floorplan check-b0-hooks check-spares ci-flow early picture picture-final clean-flow FORCE
 
 all: place
 
@@ -275,3 +275,26 @@ include eco/b0_eco.mk
 else
 include flow/grade.mk
 endif
+
+# Offer readback requests across a reset of rst_core_n alone, on the patched RTL (B0, or the grade's)
+reset-cross: $(B0_RTL)/.patched
+	RESET_CROSS_OUT=$(B0_BUILD)/reset_cross bash tests/reset_cross/run.sh $(B0_RTL_FILES) $(wildcard models/*.v)
+
+# Run the same bench on A0's RTL, whose late clk_sched reset it must catch
+# The run passes only on a verdict of the bench's rules, so that a compile error or a time-out never reads as caught.
+reset-cross-a0:
+	@mkdir -p $(BUILD)
+	@RESET_CROSS_OUT=$(BUILD)/reset_cross_a0 bash tests/reset_cross/run.sh $(RTL_FILES) $(wildcard models/*.v) \
+	  > $(BUILD)/reset_cross_a0.log 2>&1; status=$$?; \
+	grep -E "^SUMMARY|^MEASURE|^RESET-CROSS" $(BUILD)/reset_cross_a0.log; \
+	if [ $$status -ne 0 ] && grep -q "^RESET-CROSS FAIL" $(BUILD)/reset_cross_a0.log \
+	    && grep -Eq "^SUMMARY episodes .* failures [1-9]" $(BUILD)/reset_cross_a0.log; then \
+	  echo "reset-cross-a0: the bench catches A0's fault, as it must"; \
+	else \
+	  echo "reset-cross-a0: FAIL, the bench did not catch A0's fault"; exit 1; \
+	fi
+
+# Measure each port's reset windows on A0 and on the patched RTL
+reset-windows: $(B0_RTL)/.patched
+	RESET_CROSS_OUT=$(BUILD)/reset_windows_a0 RESET_CROSS_ARGS="+measure=1" bash tests/reset_cross/run.sh $(RTL_FILES) $(wildcard models/*.v)
+	RESET_CROSS_OUT=$(B0_BUILD)/reset_windows RESET_CROSS_ARGS="+measure=1" bash tests/reset_cross/run.sh $(B0_RTL_FILES) $(wildcard models/*.v)
