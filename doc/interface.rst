@@ -455,8 +455,8 @@ Resets
 ------
 
 Each reset pin is active low and is sampled by a two-flop synchronizer in its own domain, with no asynchronous clear, so
-both the assertion and the release follow a clock edge. Each synchronized reset is also synchronized into the other
-domain, and either reset clears the whole block:
+both the assertion and the release follow a clock edge. rst_core_n is also sampled by a synchronizer in clk_sched, and
+the clk_sched reset register by a synchronizer in clk_core, so either reset clears the whole block:
 
 .. list-table::
    :header-rows: 1
@@ -481,19 +481,42 @@ The block is specified for the functional clocks, clk_core at 850 MHz and clk_sc
 with either clock slower, as long as the clk_sched period lies between 0.6 and 4 times the clk_core period. A reset pin
 must stay low for at least 8 periods of the slower clock (15 ns at the functional clocks). That covers the own
 synchronizer, the synchronizer into the other domain, the reset distribution register and the clock gates, whose enables
-take the reset. The longest chain, from rst_core_n to the core-side registers of the crossings, needs the pin low for 7
-clk_core periods plus one clk_sched period (10.1 ns). A shorter pulse may be missed or may reset only one domain.
+take the reset. A shorter pulse may be missed or may reset only one domain.
 
-s_axis_tready is low while the clk_core logic is in reset, and rb_req_ready while the clk_sched logic is. Each domain
-also takes the other domain's reset, so s_axis_tready stays low until both domains are out of reset. The clk_sched logic
-leaves reset a few clk_core cycles before the core logic, so rb_req_ready can rise first. A request that transfers then is
-held in the handshake and served once the core logic is out of reset, so it is never lost. At the functional clocks,
-s_axis_tready rises within 12 clk_core cycles of the rising edge of the later reset pin, and rb_req_ready within 10
-clk_sched cycles. With a slower clk_sched, s_axis_tready rises later, because it waits for the clk_sched side's
-synchronizer. A transfer offered
-in the first cycle in which the ready is high is accepted. A transfer in the cycles after a reset pin falls and before
-its synchronizers have acted (up to 5 clk_core cycles for rst_core_n, and up to 5 cycles of each clock for rst_sched_n)
-may be accepted and then lost, and output beats already in a FIFO can still leave then, so a packet may be cut short.
+After a reset pin falls, each port stops within the time that the table gives, counted from the fall to the last
+edge of the port's clock at which it can take a transfer or send a beat. The edge counts and times hold when each
+synchronizer takes its input on the first edge after it changes. When a synchronizer resolves late, the port stops one
+edge later. That happens only when the edge came right after the input changed, so the time from the fall grows by no
+more than a flip-flop's setup time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - After rst_core_n falls
+     - After rst_sched_n falls
+   * - s_axis
+     - 4th clk_core edge (4.7 ns)
+     - 4th clk_core edge after the 3rd clk_sched edge (10.3 ns)
+   * - rb_req
+     - 3rd clk_sched edge (5.6 ns)
+     - 4th clk_sched edge (7.5 ns)
+   * - m_axis_res and m_axis_rb
+     - 3rd clk_sched edge (5.6 ns)
+     - 4th clk_sched edge (7.5 ns)
+
+The times are the bounds at the functional clocks. At those clocks every port therefore stops within 5 clk_core cycles
+of the fall of rst_core_n. A transfer that a port takes before it stops may be lost, since the logic behind it can
+already be in reset, and beats already in a FIFO can still leave until then, so a packet may be cut short. Once it has
+stopped, a port takes no transfer until its own domain is out of reset, and every transfer that it takes from then on is
+served.
+
+s_axis_tready stays low until both domains are out of reset. The clk_sched logic leaves reset a few clk_core cycles
+before the core logic, so rb_req_ready can rise first. A request that transfers then is held in the handshake and served
+once the core logic is out of reset, so it is never lost. At the functional clocks, s_axis_tready rises within 12
+clk_core cycles of the rising edge of the later reset pin, and rb_req_ready within 10 clk_sched cycles. With a slower
+clk_sched, s_axis_tready rises later, because it waits for the clk_sched side's synchronizer. A transfer offered in the
+first cycle in which the ready is high is accepted.
 
 test_mode in functional operation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -565,10 +588,22 @@ too, so these cycles are not counted against the 420-cycle figure.
 B0 revision
 -----------
 
-Revision B0 is a metal-only respin of A0 with two changes: a layer rule that drops a layer whose pivot norm lies below
-the noise in the top four bits, and a sticky saturation flag in bit 17 of the result header. Every port, packet, word
-map, reset and timing figure above holds for B0 unchanged, and in functional operation nothing else at the ports
-tells the two revisions apart. In scan shift, the chain that takes the new flop is one flop longer. The reference model gives both rules bit for bit as its B0 variant.
+Revision B0 is a metal-only respin of A0 with three changes: a layer rule that drops a layer whose pivot norm lies below
+the noise in the top four bits, a sticky saturation flag in bit 17 of the result header, and the reset crossing that
+section Resets describes. Every port, packet, word map and timing figure above holds for both revisions, and so does
+every reset figure except those below. In functional operation nothing else at the ports tells the two revisions apart.
+In scan shift, the chain that takes the new flop is one flop longer. The reference model gives the layer rule and the
+flag bit for bit as its B0 variant.
+
+Reset crossing in A0
+~~~~~~~~~~~~~~~~~~~~
+
+In A0, rst_core_n reaches the clk_sched logic only through its clk_core synchronizer, the clk_sched synchronizer behind
+it and the clk_sched reset register. After rst_core_n falls, rb_req, m_axis_res and m_axis_rb therefore stop on the 4th
+clk_sched edge after the clk_core synchronizer's output rises, which is up to 2 clk_core plus 4 clk_sched periods from
+the fall (9.9 ns at the functional clocks), while the readback engine is in reset from the 3rd clk_core edge. A request
+that transfers in that time is lost, also after the first 5 clk_core cycles, and rb_req_ready rises after the release
+as if no request were open. With A0, offer no readback request while rst_core_n is low.
 
 Layer rule
 ~~~~~~~~~~

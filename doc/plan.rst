@@ -242,9 +242,11 @@ Clocks, resets and modes
      - read sides of the FIFOs, request handshake, output registers
 
 The clocks are asynchronous. Each reset pin passes a two-flop synchronizer in its own domain with no asynchronous
-clear, so that assertion and release both follow a clock edge and every reset path is timed like data. Each
+clear, so that assertion and release both follow a clock edge and every reset path is timed like data. In A0 each
 synchronized reset also passes a two-flop synchronizer into the other domain, and each domain's reset is the OR of its
-own and the other's. Every other flop takes this reset synchronously. A reset pin must stay low for at least 8 periods of
+own and the other's. In B0, rst_core_n enters the clk_sched synchronizer from its pin, and that synchronizer's output
+resets the clk_sched logic ahead of the distribution register as well as through it, so that the clk_sched ports stop
+within 3 clk_sched edges of the pin's fall. Every other flop takes this reset synchronously. A reset pin must stay low for at least 8 periods of
 the slower clock. The bound comes from the own synchronizer (2 cycles to see the pin), the crossing into the other
 domain (2 cycles of the other clock, plus one for the sample that can miss), the reset distribution register, and one
 more edge through each clock gate, whose enable takes the reset. That is 6 periods of the slower clock at most, and 8
@@ -436,13 +438,13 @@ pitch alone does not guarantee 25 um beside the macros.
 B0 metal-only respin
 --------------------
 
-Revision B0 changes two behaviours of A0, the layer rule and the sticky saturation flag, which the interface document
-specifies in its section B0 revision. Both reuse signals that A0 keeps for them, and both are built from placed spares
-by a script on the routed A0 database. The RTL change is a patch in eco/ that is applied to a copy of rtl/, so that the
+Revision B0 changes three behaviours of A0, the layer rule, the sticky saturation flag and the reset crossing, which the
+interface document specifies in its sections B0 revision and Resets. Each reuses signals that A0 keeps or taps its
+reset unit, and each is built from placed spares by a script on the routed A0 database. The RTL change is a patch in eco/ that is applied to a copy of rtl/, so that the
 frozen RTL still rebuilds the A0 database.
 
-The two changes
-~~~~~~~~~~~~~~~
+The changes
+~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -463,6 +465,12 @@ The two changes
      - u_engine.rsqrt_saturation, the core reset, the data net of bit 17 at the result FIFO's write input (shared by
        the column's eight storage flops), and the inverted second_pending (the flop slot_complete)
      - 1 SDFHx1 and 6 or 7 gates
+   * - reset crossing
+     - in gre_reset, u_sched_from_core samples ~rst_core_n, and sched_rst takes sched_rst_q | sched_from_core outside
+       test mode
+     - ~rst_core_n at the D pin of u_core_pin's first stage, the QN pins of sched_rst_q and of u_sched_from_core's
+       second stage, and the two gates of the test-mode bypass of the clk_sched reset, one in each polarity
+     - 1 AO22x1 as an AND2 of the two QN pins; the first stage's D pin moves to the existing ~rst_core_n net
 
 The comparator clears the capacity unit's own active bit, which is the one that zeroes a rate and keeps it out of the
 sum. The sequencer's active bits, and so the active and saturation bits of the result, stay as in A0. The saturation
@@ -475,7 +483,7 @@ with the flow's mapping gives 2,338 cells for gre_capacity in A0 and 2,369 in B0
 A0 and 436 (one more flop) in B0. The capacity figure includes ABC's restructuring of the log2 units around the new
 term. A flat resynthesis of the patched RTL gives 118,311 cells against 120,698 for A0 with the same script, and 11,299
 flops against 11,298. ABC restructures the whole flat netlist, so only the flop count in that comparison reflects the
-change. Both changes stay within the 30 gates of the specification.
+change. Each change stays within the 30 gates of the specification.
 
 Spares and their places
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -499,6 +507,9 @@ from the database that the ECO starts from.
    * - sticky flag
      - rsqrt_saturation at (163.9, 117.7), the bit 17 data gate at (145.5, 124.2), the FIFO column at (122, 132)
      - cluster 40, or cluster 41 at (165.6, 122.3)
+   * - reset crossing
+     - sched_rst_q at (165.6, 120.5), the bypass gates at (165.9, 122.4), u_sched_from_core at (164.4 to 165.1, 121.5)
+     - cluster 41, row 0, 1.5 um from the bypass gates
 
 The comparator sits by its inputs, so that only its one output crosses the 70 um to the capacity unit. The path from
 layer_norm to active_s1 then holds about five gate levels and 90 um of wire in one clk_core cycle, and its slack must be
