@@ -2,9 +2,9 @@
 
 # Spares of each change
 # The spare clusters are fixed at the floorplan, so these names hold in every A0 build of it. Rows 1, 2, 5 and 6 of
-# cluster 28 build the comparator, cluster 40 holds the final gate and the sticky flag, and cluster 41, beside the
-# reset unit, the scheduler reset's gate. Every cluster keeps at least one free cell of each type. The XOR2x1 of rows 3
-# and 4 are not used, because the A0 tie net runs through their A inputs, so that cutting them off it would split it.
+# cluster 28 build the comparator, and cluster 40 holds the final gate, the sticky flag and the scheduler reset's gate.
+# Every cluster keeps at least one free cell of each type. The XOR2x1 of rows 3 and 4 are not used, because the A0 tie
+# net runs through their A inputs, so that cutting them off it would split it.
 set eco_spares {
   layer_rule {
     noise_invert_0 spare_28_5_INVx1
@@ -27,7 +27,7 @@ set eco_spares {
     fifo_data      spare_40_7_AO22x1
   }
   reset_cross {
-    sched_reset    spare_41_0_AO22x1
+    sched_reset    spare_40_3_AO22x1
   }
 }
 
@@ -662,18 +662,33 @@ if {[llength $entries] == 0} {
 puts "eco: scheduler reset from [join [lmap item $sched_roots {string cat [[lindex $item 0] getName] [expr {[lindex $item 1] ? " (inverted)" : ""}]}] {, }]"
 
 # Take rst_core_n into the clk_sched synchronizer from its pin
-# The clk_core synchronizer's first stage already samples ~rst_core_n, so its input net serves.
-set pin_inverse [gre_eco_pin_net $core_pin_1 D]
-gre_eco_connect $sched_core_1 D $pin_inverse
-puts [format "eco: %s takes %s, the input of %s (%.1f um)" [$sched_core_1 getName] [$pin_inverse getName] \
-  [$core_pin_1 getName] [gre_eco_distance [gre_eco_centre $sched_core_1] [gre_eco_centre $core_pin_1]]]
+# In A0 an inverter of the clk_core synchronizer's QN drives the first stage's D pin alone. Its input moves to the net
+# that the clk_core synchronizer's own input inverter takes from the pin, so no net is left without a load.
+set stage_1_input [gre_eco_pin_net $sched_core_1 D]
+set inverter [[gre_eco_driver $stage_1_input] getInst]
+if {![string match INV* [[$inverter getMaster] getName]]} {
+  error "eco: [$stage_1_input getName] is driven by [$inverter getName], no inverter"
+}
+foreach iterm [$stage_1_input getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $sched_core_1} {
+    error "eco: [$stage_1_input getName] also drives [[$iterm getInst] getName]"
+  }
+}
+set pin_net [gre_eco_pin_net [[gre_eco_driver [gre_eco_pin_net $core_pin_1 D]] getInst] A]
+gre_eco_connect $inverter A $pin_net
+puts [format "eco: %s/A takes %s, the input of the inverter at %s (%.1f um)" [$inverter getName] [$pin_net getName] \
+  [$core_pin_1 getName] [gre_eco_distance [gre_eco_centre $inverter] [gre_eco_centre $core_pin_1]]]
 
 # Reset the clk_sched logic from that synchronizer without the register
 # Each bypass gate takes QN(sched_rst_q) & QN(stage 2), the inverse of sched_rst_q | sched_from_core, from an AO22
-# that serves as an AND2 with B1 and B2 left on the spare tie net.
+# with both halves on the same pair. No input of it then stays on the spare tie net: with B1 and B2 left there, and
+# with NOR2s of clusters 40 and 41, the held route could not join that tie net again.
 set gate [gre_eco_take reset_cross sched_reset AO22x1]
+set stage_2_qn [gre_eco_pin_net $sched_core_2 QN]
 gre_eco_connect $gate A1 $register_net
-gre_eco_connect $gate A2 [gre_eco_pin_net $sched_core_2 QN]
+gre_eco_connect $gate A2 $stage_2_qn
+gre_eco_connect $gate B1 $register_net
+gre_eco_connect $gate B2 $stage_2_qn
 set sched_reset_n [gre_eco_net b0_sched_reset_n]
 gre_eco_connect $gate Y $sched_reset_n
 foreach entry $entries {
