@@ -67,6 +67,38 @@ proc gre_nearest_leaf {leaves iterm} {
   return $best
 }
 
+# Find a point just outside a macro's halo, level with one of its pins
+proc gre_beside_pin {iterm width} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set macro [[$iterm getInst] getBBox]
+  set pin [$iterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set gap [expr {round(($macro_halo + 0.5) * $dbu)}]
+  if {$pin_x - [$macro xMin] < [$macro xMax] - $pin_x} {
+    set x [expr {[$macro xMin] - $gap - $width}]
+  } else {
+    set x [expr {[$macro xMax] + $gap}]
+  }
+  return [list $x $pin_y]
+}
+
+# Move a point towards a target until it lies within a reach in um of it
+proc gre_within_reach {point target reach} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $point x y
+  lassign $target target_x target_y
+  set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+  set limit [expr {$reach * $dbu}]
+  if {$distance <= $limit} {
+    return $point
+  }
+  set share [expr {double($limit) / $distance}]
+  return [list [expr {round($target_x + ($x - $target_x) * $share)}] [expr {round($target_y + ($y - $target_y) * $share)}]]
+}
+
 # Take the SRAM clock pins off their nets
 # The tree builder would give the macros a tree of their own, clocked well before the registers. They join the register tree afterwards.
 set macro_clocks {}
@@ -117,7 +149,11 @@ foreach {iterm net} $macro_clocks {
         }
       }
     }
+    if {$sram_clock_reach > 0} {
+      set location [gre_within_reach $location [gre_beside_pin $iterm [$buffer_master getWidth]] $sram_clock_reach]
+    }
     set index [dict size $macro_nets]
+
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
     set output [odb::dbNet_create $block clknet_sram_$index]
     [$buffer findITerm A] connect $parent
@@ -160,6 +196,101 @@ foreach inst [$block getInsts] {
   puts "clock: [$inst getName]/CLK on [$output getName], beside the driver of [$leaf getName]"
   incr gate_index
 }
+# Split leaves whose sinks spread wider than the bound
+# The builder's cluster bound did not reach every clock: a clk_sched leaf spread over 90 um. The far sinks of such a
+# leaf move to a twin of its driver, on the same parent net and placed at their centroid, so the tree keeps its depth.
+if {$clock_leaf_split_diameter > 0} {
+  set split_limit [expr {round($clock_leaf_split_diameter * [$block getDbUnitsPerMicron])}]
+  set split_index 0
+  set pending {}
+  foreach net [$block getNets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+      }
+    }
+    if {$leaf} {
+      lappend pending $net
+    }
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set sinks {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $split_limit} {
+      continue
+    }
+    # Cut along the longer side where the two groups' means settle, starting from the median
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set cut [expr {[llength $sorted] / 2}]
+    for {set pass 0} {$pass < 8} {incr pass} {
+      set low [lrange $sorted 0 [expr {$cut - 1}]]
+      set high [lrange $sorted $cut end]
+      set low_mean [expr {[tcl::mathop::+ 0 {*}[lmap sink $low {lindex $sink $axis}]] / double([llength $low])}]
+      set high_mean [expr {[tcl::mathop::+ 0 {*}[lmap sink $high {lindex $sink $axis}]] / double([llength $high])}]
+      set middle [expr {($low_mean + $high_mean) / 2}]
+      set next [llength [lsearch -all -inline -exact [lmap sink $sorted {expr {[lindex $sink $axis] < $middle}}] 1]]
+      if {$next == $cut || $next == 0 || $next == [llength $sorted]} {
+        break
+      }
+      set cut $next
+    }
+    set low [lrange $sorted 0 [expr {$cut - 1}]]
+    set high [lrange $sorted $cut end]
+    lassign [$driver getLocation] driver_x driver_y
+    set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+    set low_mean [expr {[tcl::mathop::+ 0 {*}[lmap sink $low {lindex $sink $axis}]] / double([llength $low])}]
+    set high_mean [expr {[tcl::mathop::+ 0 {*}[lmap sink $high {lindex $sink $axis}]] / double([llength $high])}]
+    set moved [expr {abs($low_mean - $driver_at) > abs($high_mean - $driver_at) ? $low : $high}]
+    set centre_x [expr {round([tcl::mathop::+ 0 {*}[lmap sink $moved {lindex $sink 1}]] / double([llength $moved]))}]
+    set centre_y [expr {round([tcl::mathop::+ 0 {*}[lmap sink $moved {lindex $sink 2}]] / double([llength $moved]))}]
+    set twin [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split_index]
+    set output [odb::dbNet_create $block clknet_split_$split_index]
+    $output setSigType CLOCK
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    [$twin findITerm Y] connect $output
+    foreach sink $moved {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $twin setLocation $centre_x $centre_y
+    $twin setPlacementStatus PLACED
+    puts [format "clock: %s spread %.1f x %.1f um, %d of %d sinks to %s" [$net getName] [expr {$width / 1000.0}] \
+      [expr {$height / 1000.0}] [llength $moved] [llength $sinks] [$output getName]]
+    lappend pending $net $output
+    incr split_index
+  }
+  puts "clock: $split_index leaves split at $clock_leaf_split_diameter um"
+}
+
 repair_clock_nets
 detailed_placement
 gre_connect_supplies

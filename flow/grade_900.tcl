@@ -30,3 +30,10 @@ set setup_margin 20
 set clock_cluster_diameter 40
 set sram_clock_drivers {fakeregfile_64x64 BUFx12f}
 set gate_buffer_pattern {*u_lane.u_gate*}
+# Run 4's clock-slew misses: the working banks' buffers sat at the nearest leaf buffer, whose wire into the macro gave
+# lane 3's pins 103 ps, and one clk_sched leaf spread over 90 um, which the builder's bound did not reach. Beside the
+# pins, the buffers clocked the SRAMs up to 147 ps after the registers, since their parents' wires grew by up to 105 um.
+set sram_clock_reach 40
+set clock_leaf_split_diameter 45
+# Run 4's scan_in[3] path read -2.9 ps routed after hold repair with the 10 ps margin, so port paths keep 25 ps.
+set port_hold_margin 25

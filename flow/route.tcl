@@ -54,6 +54,32 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 puts "repair at global route: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] hold cells added, [expr {[clock seconds] - $start}] s"
 
+# Give the hold paths from input ports a wider margin
+# Each endpoint short of the margin at FF gets a chain of BUFx2 at its pin, one for each 8 ps that it lacks.
+if {$port_hold_margin > $hold_margin} {
+  set paths [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -corner ff -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $port_hold_margin]
+  set short {}
+  foreach path $paths {
+    dict set short [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  set port_buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+  set port_buffers 0
+  dict for {pin_name slack} $short {
+    set count [expr {min(4, int(ceil(($port_hold_margin - $slack) / 8.0)))}]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $port_buffer -load_pins [get_pins $pin_name] -location $location \
+        -buffer_name port_hold_$port_buffers -net_name port_hold_net_$port_buffers
+      incr port_buffers
+    }
+    puts [format "port hold: %s at %.1f ps gets %d buffers" $pin_name $slack $count]
+  }
+  puts "port hold: $port_buffers buffers on [dict size $short] endpoints below $port_hold_margin ps"
+}
+
 # Legalize the repairs and route their nets again
 set repair_congestion $report_dir/5_1_grt_repair.congestion.rpt
 file delete -force $repair_congestion

@@ -79,11 +79,18 @@ set slvt_ceiling_pct 28
 
 # Clock tree
 set hold_margin 10
+# Paths from input ports get this hold margin at global route when it is wider.
+set port_hold_margin 0
 set max_fanout 24
 # Sink clusters are bounded by count alone unless a diameter in um is given.
 set clock_cluster_diameter 0
 # SRAM clock buffers by macro master, BUFx4f for any other
 set sram_clock_drivers {}
+# Each SRAM clock buffer stands level with the nearest leaf buffer. Where that lies farther than this reach in um from
+# the macro's clock pin, the buffer moves towards the pin until it is within the reach, none when 0.
+set sram_clock_reach 0
+# Leaves wider than this in um are split after the tree is built, none when 0.
+set clock_leaf_split_diameter 0
 # Clock gates whose instance names match get a clock buffer of their own, none when empty
 set gate_buffer_pattern {}
 set gate_buffer_size BUFx6f
