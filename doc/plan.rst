@@ -468,9 +468,11 @@ The changes
    * - reset crossing
      - in gre_reset, u_sched_from_core samples ~rst_core_n, and sched_rst takes sched_rst_q | sched_from_core outside
        test mode
-     - ~rst_core_n at the D pin of u_core_pin's first stage, the QN pins of sched_rst_q and of u_sched_from_core's
-       second stage, and the two gates of the test-mode bypass of the clk_sched reset, one in each polarity
-     - 1 AO22x1 as an AND2 of the two QN pins; the first stage's D pin moves to the existing ~rst_core_n net
+     - the pin's net at the inverter ahead of u_core_pin's first stage, the inverter that drives u_sched_from_core's
+       first stage alone, the QN pins of sched_rst_q and of u_sched_from_core's second stage, and the two gates of the
+       test-mode bypass of the clk_sched reset, one in each polarity
+     - 1 AO22x1, both halves on the two QN pins, so that it keeps no pin on the spare tie net; the inverter's input
+       moves from the clk_core synchronizer to the pin's net, so that no net is left without a load
 
 The comparator clears the capacity unit's own active bit, which is the one that zeroes a rate and keeps it out of the
 sum. The sequencer's active bits, and so the active and saturation bits of the result, stay as in A0. The saturation
@@ -488,9 +490,9 @@ change. Each change stays within the 30 gates of the specification.
 Spares and their places
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The places below are read from the routed A0 database of the second pass. The spare clusters are fixed at the
-floorplan, so their places hold for every later A0 database, while leaf names and chain neighbours must be read again
-from the database that the ECO starts from.
+The places below are read from the routed A0 database of the second pass, and those of the reset crossing from release
+1.1's. The spare clusters are fixed at the floorplan, so their places hold for every later A0 database, while leaf
+names and chain neighbours must be read again from the database that the ECO starts from.
 
 .. list-table::
    :header-rows: 1
@@ -508,8 +510,10 @@ from the database that the ECO starts from.
      - rsqrt_saturation at (163.9, 117.7), the bit 17 data gate at (145.5, 124.2), the FIFO column at (122, 132)
      - cluster 40, or cluster 41 at (165.6, 122.3)
    * - reset crossing
-     - sched_rst_q at (165.6, 120.5), the bypass gates at (165.9, 122.4), u_sched_from_core at (164.4 to 165.1, 121.5)
-     - cluster 41, row 0, 1.5 um from the bypass gates
+     - sched_rst_q at (165.6, 120.6), the bypass gates at (165.4, 121.9 to 122.4), u_sched_from_core at (164.4 to 165.1,
+       121.4 to 121.6)
+     - cluster 40, row 3, about 29 um from the bypass gates; cluster 41 at (165.6, 122.3) lies beside them, but its tie
+       net runs through the AO22 inputs of rows 0 and 1, so the ECO's route of it fails without them
 
 The comparator sits by its inputs, so that only its one output crosses the 70 um to the capacity unit. The path from
 layer_norm to active_s1 then holds about five gate levels and 90 um of wire in one clk_core cycle, and its slack must be

@@ -291,3 +291,23 @@ macros. A dash means that the stage does not give the figure.
      - 0 router violations; 4 judged DRC rules
      - 16,674
      - grade_900.rst
+   * - B0 with the reset crossing, run R1
+     - fe001ae
+     - B0 ECO on an A0 rebuilt from an empty folder (release 1.1's bytes), own checks, make b0-signoff
+     - +9.7 (func)
+     - 0
+     - +4.5
+     - -
+     - 0 router violations; 0 judged DRC markers
+     - -
+     - reset_cross.rst
+   * - 900 MHz grade, run 6 (the B0 reset crossing, SRAM clock reach, split leaves, port hold margin)
+     - 3ce3195
+     - every stage from synthesis with the files of 3ce3195 (in the project folder), make GRADE=900 grade-signoff
+     - +5.7 (sign-off, func)
+     - 0
+     - +0.8 (sign-off)
+     - 0
+     - 0 router violations; 12 M2.S.6 markers
+     - 16,690
+     - grade_900.rst

@@ -293,3 +293,90 @@ half period of 0.5555 ns is rounded to 0.556 ns and its clk_core runs at 1.112 n
 2.96 clk_sched cycles, inside the crossing's bounds. The same binary passes all three runs at +period_ns=1.110 and at
 1.112, whose half periods are whole picoseconds, and fails them at 1.1115. The design's cycle behaviour is B0's. The
 bench and its vectors are locked, so the three runs stay in and are listed as a miss of the bench, not of the design.
+
+Run 6: the B0 reset crossing, the SRAM clock reach, split leaves and port hold margin
+------------------------------------------------------------------------------------
+
+The grade's RTL is B0's, so the reset crossing of runs/reset_cross.rst (eco/b0_rtl.patch, commit a042242) needs a new
+layout of the grade. Run 6 builds every stage from synthesis in the project folder at 8 threads, with the files of
+commit 3ce3195, which also holds three flow changes for run 4's misses:
+
+- ``sram_clock_reach 40``: each SRAM clock buffer moves from the nearest leaf buffer towards the macro's clock pin until
+  it lies within 40 um of it. A first trial placed the buffers beside the pins: the parents' wires grew by up to 105 um
+  instead, and the tree stage's latency at SS spread from 247.2 ps at the registers to 373.8 ps at chan_store bank 3.
+  A second trial added a repeater halfway along each wire over 40 um, and the latest pin became lane 3's working bank
+  at 393.9 ps. Neither trial went past the tree stage.
+- ``clock_leaf_split_diameter 45``: after the tree, a leaf whose sinks spread wider moves its far group (a two-means
+  cut along the longer side) to a twin of its driver on the same parent. 9 leaves were split, among them
+  clknet_leaf_8_clk_sched (55.0 x 27.5 um).
+- ``port_hold_margin 25``: at global route, each endpoint of an input port short of 25 ps at FF gets a chain of BUFx2
+  at its pin, one for each 8 ps: 216 buffers on 144 endpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - clk_core setup at SS
+     - Hold at FF
+     - Cells
+   * - placement
+     - +12.8 ps
+     - -29.0 ps (before any hold repair)
+     - 122,755
+   * - clock tree, after repair
+     - -9.9 ps, scan_en paths that the flow times from the clock edge; func paths met
+     - +9.8 ps
+     - 128,837
+   * - global route, after repair
+     - +7.0 ps
+     - +7.9 ps
+     - 130,117
+   * - detailed route, extracted, before and after the timing ECO
+     - +5.7 ps
+     - +0.8 ps (8 paths below the ECO's 5 ps, none with a cell to swap)
+     - 130,117
+
+Global route left 0 overflow at 25.16% of capacity. Detailed route took 47 minutes, peaked at 19.5 GB and left 0
+violations; wire length 690,169 um. The project's own checks of ``make GRADE=900 grade-signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 6
+   * - check-floorplan, check-spares, check-vt-share, check-sram-hold, scan-shift, four-state
+     - pass: chains of 1,580 flops; spares 3.29%, every type within 24.5 um; SLVT 12.9% of 130,117 cells; SRAM
+       input hold +21.2 ps at FF in func and shift
+   * - grade-pins, grade-landings
+     - pass: 13,950 signal pins of 4,030 spare cells, each with a VIA12 and M2
+   * - grade-clock-slew
+     - fail: registers pass (worst 45.3 ps, limit 50 ps; run 4: 58.0 ps on the clk_sched leaf, now split); 4 of 22
+       clock-gate and SRAM pins over 60 ps, worst 102.6 ps at lane 3's working-bank wclk (101.6 ps at rclk), 81.0 ps
+       at lane 2's rclk
+
+The working banks' clock pins keep their slew, because their buffer now stands 40 um from them and most of the load is
+the pins themselves: the 40 um reach moves the wire but not the cause. A buffer beside the pins cures the slew only
+with a tree branch of its own for each bank, which the next attempt needs.
+
+``make GRADE=900 grade-signoff`` then ran ``signoff run signoff/chennai_gre_900.toml`` on run 6, beside B0 run R1's
+sign-off. The items that had reported when this record was written::
+
+  FAIL  bench        12 of 16 items passed
+          fail run/test=workload: BENCH FAIL workload: ... one-group list 450.255 448.142 450.038 400
+          fail run/test=reset_sweep,pins=core, sched and both: the same window, 450.143 ns
+  PASS  crossings    7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  ERROR power        0 of 1 items passed: the workload test=workload fails on the final netlist
+  ERROR ir           0 of 1 items passed: the same
+  FAIL  gatesim      16 of 24 items passed (workload and the three reset_sweep runs, synthesized and final)
+  PASS  lvs          7 of 7 items passed
+  FAIL  drc          3 of 4 items passed
+          fail rule/M2.S.6: 12 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (156.05, 83.22), ...
+  PASS  slack        36 of 36 items passed
+  PASS  corners      11 of 11 items passed
+
+Sign-off timing: func setup +5.7 ps at SS, hold +0.8 ps at FF in func and shift (run 4: -2.9 ps on scan_in[3]). The
+workload now misses the bench's window as the reset_sweep runs do: its first result beat comes 0.2 ns past a window
+computed from 1.111 ns while the bench's clock runs at 1.112 ns. Run 4's workload landed inside it. Pending rows name
+the workload's bench and gatesim items, and power and IR, which read its activity. The verdict line and the routing,
+record and later items are in the run's output only if it ended before the session's landing.

@@ -29,12 +29,25 @@ folder in 3 h 24 min at 8 threads, with the machine to itself up to A0's sign-of
   pending row of that item starts with 'tool:', and the GDS XOR stands in for it (see the open items). With
   `--release`, whose bars allow no open item, B0 gives SIGNOFF FAIL on that row.
 
+Main also carries a third B0 change, the reset crossing of the interface's section Resets: rst_core_n enters the
+clk_sched synchronizer from its pin, and that synchronizer resets the clk_sched logic at once, so that rb_req_ready and
+both output valids stop on the 3rd clk_sched edge after the pin falls (at most 5.573 ns measured, against up to 9.722 ns
+in A0), and no request that rb_req takes after the first 5 clk_core cycles is lost. A0 keeps its late clk_sched reset,
+which the interface lists with its workaround. Release 1.1's B0 lacks the change. B0 run R1 (runs/reset_cross.rst,
+`make b0-signoff` of commit fe001ae on an A0 database rebuilt from an empty folder, whose DEF and netlist equal
+release 1.1's byte for byte) builds it from one more spare, spare_40_3_AO22x1: the held route of the 38 changed nets
+converged in 4 rounds with no route of the whole database, the GDS XOR finds 0 differences on M1 and every front-end
+layer, all 52 new VIA12 pads lie inside their pins, and every own B0 check passes. Its sign-off is SIGNOFF OPEN with
+29 checks passed (bench, crossings, equiv, gatesim, LVS, DRC, routing and slack among them) and the same one open
+item as release 1.1's B0, frozen's M1 item (27 new VIA12s, each inside its pin), the 'tool:' row below.
+
 The 900 MHz grade (level chennai_gre_900, section 900 MHz grade below) is built to sign-off on the development
-machine, and is not signed off. Setup closes at 1.111 ns (+22.5 ps), and each clock's mean arrival lies within 3.1 ps
-of A0's. Open are hold at one scan input (-0.6 ps after the timing ECO's swaps), the clock slew at the working banks'
-SRAM clocks and at one clk_sched leaf, and 9 M2 corner-spacing markers once the timing ECO keeps the router's patches
-(routing and LVS then pass). Three runs of the locked bench fail on its own time precision at 1.111 ns. The timing
-models of A0 and B0 are now bounded by flat timing (runs/views_parent.rst).
+machine, and is not signed off. Its run 6 lays out B0's RTL with the reset crossing: setup closes at 1.111 ns (+5.7 ps)
+and hold at every mode and corner (+0.8 ps), LVS passes, and the register clock pins keep under 50 ps. Open are 12 M2
+corner-spacing markers, the working banks' SRAM clock slew (102.6 ps at lane 3), and the locked bench's latency window
+at 1.111 ns, which its 1 ps time precision misses in the three reset_sweep runs and now the workload run too, so that
+power and IR cannot read their activity. The timing models of A0 and B0 are bounded by flat timing
+(runs/views_parent.rst).
 
 Release 1.0 (commit d61f68a) shipped B0 with 18 new VIA12 pads 0.011 um past their pins (0.0036 um2 of M1). Release
 1.1 closes that miss at its cause (runs/eco_b0.rst, section M1 at its cause, run 9):
@@ -49,6 +62,11 @@ Release 1.0 (commit d61f68a) shipped B0 with 18 new VIA12 pads 0.011 um past the
   had split 3 nets and failed parasitics; the ECO stage now checks this itself.
 
 The figures of this README come from these runs:
+
+* B0 run R1 (runs/reset_cross.rst): `make b0-signoff` of commit fe001ae at 8 threads on an A0 database that `make gds`
+  of commit ebec2d2 rebuilt from an empty folder in a clone of its own (DEF, netlist and synthesized netlist equal
+  release 1.1's byte for byte), with the reset-crossing bench and reset-window measurement of commit a042242.
+* Grade run 6 (runs/grade_900.rst): every stage of the 900 MHz grade with the files of commit 3ce3195.
 
 * Release run 1.1 (runs/release.rst, section Release 1.1): `make signoff` of commit 058bcaf from an empty build
   folder in a clean clone, then `signoff run --release` on both revisions, `signoff run signoff/chennai_gre_b0.toml
@@ -98,34 +116,38 @@ commit b12d8fe). The A0 rows of runs 3 and 4 are the same layout.
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 | 3b3bc3a, run 3 | met |
 | coverage | 90% of lines and branches | 99.1% of lines, 98.9% of branches | 3b3bc3a, run 3 | met |
 | sign-off, A0 | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, record 17 of 17, also with --release; lock, frozen, antenna, rebuilt, levels and faults not applicable | 058bcaf, release run 1.1; d61f68a, release run 1.0 (also 3f92160, run 4; 7beacd8, run 3) | met |
-| B0 changes | each at most 30 gates, spares only | 12 and 4 gates, all A0 spares at their A0 places; 602,528 components keep master and place | 058bcaf, release run 1.1 | met |
-| B0 front-end layers | GDS XOR 0 | 0 on well, fin, gate, gcut, active, nselect, pselect, LIG, LISD and V0 | 058bcaf, release run 1.1 | met |
-| B0 M1 | GDS XOR 0 | 0 differences; 47 new VIA12 pads, all inside their pins, 0 past them; 0 A0 nets rerouted outside the ECO's 33 nets (release 1.0: 18 differences, pads 0.011 um past their pins, 0.0036 um2 in all) | 058bcaf, release run 1.1 (release 1.0: d61f68a) | met |
-| B0 scan | every chain shifts at its new length | chain 3 at 1,579 flops, chains 1,578 or 1,579 and 241; 0 mismatches | 058bcaf, release run 1.1 | met |
-| B0 spares | every type within 25 um with the used spares out | 24.5 um (SDFHx1) | 058bcaf, release run 1.1 | met |
-| B0 timing | setup and hold >= 0 in every mode and corner | sign-off: func setup +9.8 ps SS, hold +4.5 ps FF, shift setup +415.6 ps SS; the changed endpoints, read in run B0 (same B0 netlist, the route of release 1.0): +109 ps setup, +15.3 ps hold | 058bcaf, release run 1.1; 3f92160, run B0 | met |
-| sign-off, B0 | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (equiv, lvs, parasitics, routing, drc and slack among them; lock not applicable in a clone, and passed on the same layout in the project folder), record 17 of 17; open only frozen's M1 item, a 'tool:' row (the GDS XOR stands in); --release: SIGNOFF FAIL on that row | 058bcaf, release run 1.1; main, run 9 of runs/eco_b0.rst (lock) | open (tool: row) |
+| B0 changes | each at most 30 gates, spares only | 12, 4 and 1 gates (layer rule, sticky flag with its flop, reset crossing), all A0 spares at their A0 places; 602,528 components keep master and place | fe001ae, B0 run R1 | met |
+| B0 front-end layers | GDS XOR 0 | 0 on well, fin, gate, gcut, active, nselect, pselect, LIG, LISD and V0 | fe001ae, B0 run R1 | met |
+| B0 M1 | GDS XOR 0 | 0 differences; 52 new VIA12 pads, all inside their pins, 0 past them; the held route of the 38 changed nets converged in 4 rounds, with no route of the whole database (release 1.0: 18 differences, pads 0.011 um past their pins, 0.0036 um2 in all) | fe001ae, B0 run R1 (release 1.0: d61f68a) | met |
+| B0 scan | every chain shifts at its new length | chains of 1,578 or 1,579 flops and 241; 0 mismatches | fe001ae, B0 run R1 | met |
+| B0 spares | every type within 25 um with the used spares out | 24.5 um (SDFHx1) | fe001ae, B0 run R1 | met |
+| B0 timing | setup and hold >= 0 in every mode and corner | sign-off: func setup +9.7 ps SS, hold +4.5 ps FF, shift setup +385.9 ps SS | fe001ae, B0 run R1 | met |
+| reset windows | after rst_core_n falls, no port takes a transfer later than 5 clk_core cycles, and no request taken later is lost (the interface, section Resets) | B0: s_axis on the 4th clk_core edge (at most 4.685 ns), rb_req and both output streams on the 3rd clk_sched edge (at most 5.573 ns); every request after that answered (132 episodes, 0 failures); A0: rb_req up to 9.447 ns, 24 of 132 episodes lose a request | a042242, `make reset-cross`, `make reset-cross-a0`, `make reset-windows` (runs/reset_cross.rst) | met in B0; A0 not met, listed below |
+| sign-off, B0 | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (bench, crossings, equiv, gatesim, lvs, drc, routing and slack among them), record 17 of 17; open only frozen's M1 item (27 new VIA12s, each inside its pin), a 'tool:' row (the GDS XOR stands in) | fe001ae, B0 run R1 | open (tool: row) |
 | hand-off views | GDS, LEF, late and early Liberty at SS/TT/FF, netlists, SPEF, SDC for A0 and B0; each model's boundary slack at most flat's and no more than 30 ps below it | rebuilt from release 1.1's A0 and B0 databases with every read-back check passing (87 each); each corner's late and early models read into a parent: boundary slack equal to flat (+0.0 ps at all 24 figures of each revision); release 1.1's models fail that bar at 18 of 24 figures, by up to +37.1 ps | 74e2950, `make views` and `make views-parent` on release 1.1's databases (runs/views_parent.rst, section Models bounded by flat timing, run 2); the shipped release 1.1 views: 058bcaf, release run 1.1 | met (rebuilt views); release 1.1's shipped models open |
 ### 900 MHz grade
 
 The grade, level chennai_gre_900, builds B0's function anew on every layer with clk_core at 1.111 ns (`make GRADE=900
-...`, folder build/chennai_gre_900, `make signoff-900`). It is not signed off yet. Its figures come from run 4 of
-runs/grade_900.rst (commit d51ef9d in a clean clone, 8 threads) and, for hold, run 5 (the timing ECO of commit
-3ff2b34 on run 4's route). No release run has built it.
+...`, folder build/chennai_gre_900, `make signoff-900`). It is not signed off yet. Run 6 of runs/grade_900.rst (the
+files of commit 3ce3195, every stage in the project folder at 8 threads) lays out B0's RTL with the reset crossing,
+with SRAM clock buffers within 40 um of their pins, leaves over 45 um split and 25 ps of hold margin on input-port
+paths. The figures marked run 6 come from it; the others come from run 4 (commit d51ef9d in a clean clone, 8 threads,
+before the reset crossing) and run 5 (the timing ECO of commit 3ff2b34 on run 4's route). No release run has built
+it.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
-| clk_core at SS (0.63 V, 100 C) | 1.111 ns, setup >= 0 in func, 35 ps uncertainty, 5% derates | +22.5 ps (routed, extracted); sign-off setup items pass | run 4 | met |
-| hold, every mode and corner | >= 0, 8 ps uncertainty | sign-off: -2.9 ps at FF in func and shift, scan_in[3] to a lane flop's SI, 1 of 23,457 endpoints; -0.6 ps on the same path after run 5's hold swaps | run 4; run 5 | not met |
-| hold at every SRAM input, flow target | >= +10 ps at FF | +18.0 ps in func and shift | run 4 | met |
+| clk_core at SS (0.63 V, 100 C) | 1.111 ns, setup >= 0 in func, 35 ps uncertainty, 5% derates | sign-off: +5.7 ps (run 4: +22.5 ps); every setup item passes | run 6 | met |
+| hold, every mode and corner | >= 0, 8 ps uncertainty | sign-off: +0.8 ps at FF in func and shift; every hold item passes (run 4: -2.9 ps at scan_in[3], which the 25 ps port margin now covers) | run 6 | met |
+| hold at every SRAM input, flow target | >= +10 ps at FF | +21.2 ps in func and shift | run 6 | met |
 | clk_sched | 1.876 ns | +412.1 ps | run 4 | met |
 | set_max_delay | at most 1.111 ns | every bound is the clk_core period (constraints/chennai_gre.sdc) | run 4 | met |
 | scan shift at 100 MHz | setup and hold >= 0 | hold +6.1 ps at FF in shift at the final stage; sign-off hold in shift -2.9 ps on the same scan_in[3] path | run 4 | not met |
-| SLVT share | <= 32% (project check), flow ceiling 28% | 14.9% of 129,720 cells | run 4 | met |
+| SLVT share | <= 32% (project check), flow ceiling 28% | 12.9% of 130,117 cells | run 6 | met |
 | outline and pins | A0's die, core and pins | die, core, 495 rows, 1,042 row segments and 359 pins equal A0's floorplan (scripts/check_pins.py) | run 4 | met |
 | macros | A0's places | unchanged (the same row segments around them) | run 4 | met |
 | clock arrival | within 20 ps of A0's at SS, TT and FF, no useful skew on port registers | sign-off: clk_core 270.0, 198.9, 160.8 ps against A0's 272.2, 201.7, 163.6; clk_sched 163.7, 123.7, 103.0 against 166.8, 125.5, 104.2 (at most 3.1 ps apart, scripts/check_clock_arrival.py); port register skew 24.1 ps against A0's 19.6; the flow applies no useful skew | run 4 | met |
-| clock slew at TT | <= 50 ps at registers, <= 60 ps at clock gates and SRAMs (scripts/clock_slew.tcl) | 58.0 ps at two clk_sched reset synchronizer flops (a 90 um leaf); 103.0 ps at lane 3's working-bank rclk, 56.0 ps at lane 0's clock gate | run 4 | not met |
+| clock slew at TT | <= 50 ps at registers, <= 60 ps at clock gates and SRAMs (scripts/clock_slew.tcl) | registers 45.3 ps worst (run 4: 58.0 ps on a 90 um clk_sched leaf, now split); 4 of 22 gate and SRAM pins over 60 ps, 102.6 ps at lane 3's working-bank wclk, 81.0 ps at lane 2's rclk | run 6 | registers met; SRAMs not met |
 | group cycles, latency | <= 400, <= 420 | 341 and 405 | sign-off bench of run 4 | met |
 | bench at 900:533 | the locked bench passes | 9 of 12 runs at +period_ns=1.111; the 3 reset_sweep runs fail on the bench's 1 ps time precision (pending rows); 12 of 12 at 1.110 ns | signoff bench | open (bench) |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | not judged at 1.111 ns, since they need every run; at 1.110 ns 99.4% of lines, 99.3% of branches, 29 of 30 and 18 of 20 mutants | signoff coverage and mutants | open (bench) |
@@ -134,7 +156,7 @@ runs/grade_900.rst (commit d51ef9d in a clean clone, 8 threads) and, for hold, r
 | routing, DRC, LVS | as A0 | routing: Min_Area and Corner_Spacing on M2 to M6 (28,622 on M2); DRC: 4 judged rules (V1.M2.EN.2 27,785, M3.S.6 1,694, M2.S.6 267, V1.S.3 6 markers in 79 of 392 windows); LVS: 5 M2 shapes of the database missing from the GDS. Cause: the timing ECO stage saved its database after extraction, which drops the router's patches; fixed in db1c8ec. Run 5 with the fix: routing and LVS pass, DRC keeps 9 M2.S.6 markers, each 2.5 um or more from any landing | run 4; run 5 (--only routing,drc,lvs,slack) | not met |
 | static IR drop | <= 3% per rail, activity at 900:533 | 1.92% (13.5 mV) | run 4 | met |
 | routing layers | signal on M2 to M7 | M2 to M7 (M1 0 um), 0 router violations | run 4 | met |
-| sign-off | SIGNOFF PASS of signoff/chennai_gre_900.toml | SIGNOFF FAIL: 19 checks pass; bench, coverage, mutants and gatesim on the reset_sweep runs (pending rows); routing, DRC and LVS from the router's patches, which the timing ECO's extraction dropped (fixed in db1c8ec, not yet signed off again); hold -2.9 ps; record (no row yet) | run 4 | not met |
+| sign-off | SIGNOFF PASS of signoff/chennai_gre_900.toml | run 6, items read before the session ended: slack 36 of 36, lvs, equiv, crossings, electrical, parasitics, corners, placement and macros pass; drc fails on 12 M2.S.6 markers (run 5: 9); bench 12 of 16 and gatesim 16 of 24, failing the three reset_sweep runs and now also the workload run on the bench's 1 ps time precision (pending rows), so that power and IR, which read the workload's activity, stop with an error (pending rows); the run's verdict line was not reached | run 6 | not met |
 | recorded | synthesized and routed cells, hold buffers, power, wire length | 122,442 synthesized (Booth multipliers and adder trees), 129,720 routed; 5,583 hold cells (5,125 at the tree, 458 at global route); power 94.9 mW at TT on the workload at 900:533; wire 693,914 um; static drop 1.92% | run 4 | - |
 
 ## RTL freeze
@@ -157,7 +179,7 @@ the ECO flow. The plan, section RTL freeze, holds the same figures.
 | doc/integration.rst | integration notes: pins, supplies, feed points, clocks, resets, timing views |
 | model/ | bit-exact reference model, vector generator, accuracy script |
 | rtl/, models/ | SystemVerilog RTL; behavioural models of the SRAM macros |
-| tb/, tests/ | top-level testbench, unit and engine benches, four-state reset simulation, vectors in tests/cases |
+| tb/, tests/ | top-level testbench, unit and engine benches, four-state reset simulation, reset-crossing bench and reset-window measurement (tests/reset_cross), vectors in tests/cases |
 | constraints/ | SDC for the func and shift modes |
 | flow/, Makefile | Yosys synthesis and the OpenROAD flow library: setup, floorplan, grid, pins, scan, spares, placement, clock, routing, fill and final views, hand-off views (`make views`), the B0 ECO |
 | scripts/ | the project's own checks: floorplan and pins, spares, SLVT share, SRAM input hold, scan shift, B0 hooks, B0 gate count, GDS layer XOR; the IR feed-point generator; the B0 ECO's DEF tools (eco_def.py, and eco_pads.py, which lists new VIA12 pads past their pins and rerouted A0 nets); the clock-slew report (clock_slew.tcl) |
@@ -175,13 +197,15 @@ read where it lies, in `$FLOW_HOME/platforms/asap7`.
 
     signoff run signoff/chennai_gre.toml --only lock,design,bench,coverage,mutants
 
-`.ci/run` runs this, the unit and engine benches, the four-state reset simulation, the flow through a quick placement
+`.ci/run` runs this, the unit and engine benches, the four-state reset simulation, the reset-crossing bench on the
+patched RTL (`make reset-cross`, which must pass) and on A0's (`make reset-cross-a0`, which must catch A0's fault), the
+flow through a quick placement
 (`make ci-flow`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the floorplan and scan check, the spare coverage and SLVT share checks and the scan shift
 simulation on that placement, `signoff run --early` on the placed database, and the check that the B0 hooks survive
 synthesis (`make check-b0-hooks`), then builds the 900 MHz grade's design description and runs its lock and design
-checks. On a clean clone of commit 5fc0bc8 with an empty HOME it passed 8 of 8 steps in 24 minutes (1,469 s), beside a
-sign-off run on this machine.
+checks. On a clean clone of commit 3ce3195 with an empty HOME it passed 10 of 10 steps in 40 minutes (2,385 s, the
+quick flow alone 2,002 s), beside the B0 ECO and the grade's detailed route on this machine.
 
 `make signoff` builds every stage from synthesis to GDS, runs the project's own checks (`make check-final`: floorplan,
 pins and chains, spare coverage, SLVT share, scan shift through every chain of the final netlist, the four-state reset
@@ -201,16 +225,26 @@ model into a parent and fails where a model reads better than flat timing, or mo
 
 ## Open items and known weaknesses
 
-* The 900 MHz grade is not signed off (runs/grade_900.rst). Open, with their causes:
-  - hold -2.9 ps (-0.6 ps after run 5's swaps) at FF on scan_in[3] to a lane flop's SI, a port path on which the timing ECO finds no cell to swap;
-    it needs a delay cell, which the routed database can take only with a route of that net;
-  - clock slew at TT: the working banks' SRAM clock buffers sit at the nearest leaf buffer, and the wire into the macro
-    gives 103 ps at lane 3's rclk; one clk_sched leaf spans 90 um, since the cluster bound did not reach that tree;
-  - routing, DRC and LVS: the timing ECO saved its database after extraction, which drops the router's patches; the
-    stage now extracts in a session of its own, and with it routing and LVS pass and DRC keeps 9 M2.S.6 markers away
-    from the landings (run 5, --only routing,drc,lvs,slack); the whole sign-off has not been run since;
-  - the locked bench's three reset_sweep runs at 1.111 ns (pending rows), and with them coverage, mutants and gate-level
-    simulation of those runs; at 1.110 ns every run, coverage and mutant figure passes;
+* A0 takes rst_core_n into clk_sched only through its clk_core synchronizer, so after rst_core_n falls alone,
+  rb_req_ready and the output valids stay high for up to 9.9 ns, and every request that rb_req takes then is lost
+  (the reset-crossing bench fails on A0 in 24 of 132 episodes). A0's masks are kept, so the fix is B0's third change;
+  the interface, section B0 revision, gives A0's figures and the workaround (no readback request while rst_core_n is
+  low). Release 1.1's B0 lacks the fix, and no release has shipped B0 run R1 yet.
+* The B0 ECO's held route rebuilds each touched spare tie net from its pins. Where the A0 tie net ran through pins that
+  the change takes off it, the route fails the router's connectivity check (DRT-0206: spare_40_low with 5 to 67 pins
+  not joined), and the stage then falls back to the cells' own masters and a route of the whole database, which draws
+  pads past pins. The reset crossing's gate was therefore moved until its cell kept no pin on the tie net
+  (runs/reset_cross.rst); a later change must choose its spares the same way.
+
+* The 900 MHz grade is not signed off (runs/grade_900.rst, run 6). Open, with their causes:
+  - clock slew at TT at the working banks' SRAM clock pins (102.6 ps at lane 3's wclk): their buffer stands within 40
+    um of the pins, and most of the load is the pins themselves; beside the pins, the parents' long wires clocked the
+    SRAMs up to 147 ps after the registers, so each bank needs a tree branch of its own;
+  - DRC: 12 M2.S.6 corner-spacing markers from the router (run 5: 9);
+  - the locked bench's latency window at 1.111 ns, which its 1 ps time precision misses in the three reset_sweep runs
+    and the workload run (pending rows), and with them gatesim, coverage, mutants, power and IR; at 1.110 ns every
+    run, coverage and mutant figure passed in run 4;
+  - the run 6 sign-off's routing, record and later items had not reported when the session's landing was due;
   - its views, its parent check and its --record and --release runs have not been run, and no release run has built it.
 * The pivot loop does not turn around in the 14 cycles that the requirements ask for, in A0, in B0 or in the 900 MHz
   grade. The engine bench measures 23 cycles on steps 0 to 4 of every group and 20 on step 5. The cause is the
@@ -239,7 +273,7 @@ model into a parent and fails where a model reads better than flat timing, or mo
   that a metal-only change of it adds no VIA12 on a spare pin. The GDS layer XOR
   (scripts/xor_gds.py) judges the M1 geometry, and scripts/eco_pads.py shows each new pad inside its pin. The pending
   row says so with a reason that starts with 'tool:'. signoff 1.6d, the version on this machine, was tried again on
-  release 1.1's B0 and still lists the 25 nets with new VIA12s.
+  release 1.1's B0 and still lists the 25 nets with new VIA12s, and on B0 run R1 it lists 27.
 * The ECO's held session does not see corner spacing between its new wires and the held A0 wiring. The check of the
   spliced routing finds such spacings, and keep-outs move the new wires off them. If the rounds (at most 8) still
   leave markers, the stage falls back to a route of the whole database, which draws pads past pins again, and the
