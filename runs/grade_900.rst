@@ -359,7 +359,7 @@ the pins themselves: the 40 um reach moves the wire but not the cause. A buffer 
 with a tree branch of its own for each bank, which the next attempt needs.
 
 ``make GRADE=900 grade-signoff`` then ran ``signoff run signoff/chennai_gre_900.toml`` on run 6, beside B0 run R1's
-sign-off. The items that had reported when this record was written::
+sign-off::
 
   FAIL  bench        12 of 16 items passed
           fail run/test=workload: BENCH FAIL workload: ... one-group list 450.255 448.142 450.038 400
@@ -379,4 +379,11 @@ Sign-off timing: func setup +5.7 ps at SS, hold +0.8 ps at FF in func and shift 
 workload now misses the bench's window as the reset_sweep runs do: its first result beat comes 0.2 ns past a window
 computed from 1.111 ns while the bench's clock runs at 1.112 ns. Run 4's workload landed inside it. Pending rows name
 the workload's bench and gatesim items, and power and IR, which read its activity. The verdict line and the routing,
-record and later items are in the run's output only if it ended before the session's landing.
+record and later items followed::
+
+  PASS  routing      5 of 5 items passed, 1452 s
+  ERROR goals        1 of 3 items passed: this run measured no figure bench_group_cycles (nor bench_group_latency)
+  ERROR record       0 of 1 items passed: runs/signoff.csv has no row for chennai_gre_900
+  SIGNOFF FAIL chennai_gre_900 (not signed off): 20 passed; failed: bench, gatesim, power, ir, drc, goals, record;
+    open: coverage, mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+  clock arrival: PASS, 6 of 6 within 20 ps of A0 (clk_core 272.5, 200.6, 161.8 ps; clk_sched 163.7, 123.7, 103.0 ps)

@@ -156,7 +156,7 @@ it.
 | routing, DRC, LVS | as A0 | routing: Min_Area and Corner_Spacing on M2 to M6 (28,622 on M2); DRC: 4 judged rules (V1.M2.EN.2 27,785, M3.S.6 1,694, M2.S.6 267, V1.S.3 6 markers in 79 of 392 windows); LVS: 5 M2 shapes of the database missing from the GDS. Cause: the timing ECO stage saved its database after extraction, which drops the router's patches; fixed in db1c8ec. Run 5 with the fix: routing and LVS pass, DRC keeps 9 M2.S.6 markers, each 2.5 um or more from any landing | run 4; run 5 (--only routing,drc,lvs,slack) | not met |
 | static IR drop | <= 3% per rail, activity at 900:533 | 1.92% (13.5 mV) | run 4 | met |
 | routing layers | signal on M2 to M7 | M2 to M7 (M1 0 um), 0 router violations | run 4 | met |
-| sign-off | SIGNOFF PASS of signoff/chennai_gre_900.toml | run 6, items read before the session ended: slack 36 of 36, lvs, equiv, crossings, electrical, parasitics, corners, placement and macros pass; drc fails on 12 M2.S.6 markers (run 5: 9); bench 12 of 16 and gatesim 16 of 24, failing the three reset_sweep runs and now also the workload run on the bench's 1 ps time precision (pending rows), so that power and IR, which read the workload's activity, stop with an error (pending rows); the run's verdict line was not reached | run 6 | not met |
+| sign-off | SIGNOFF PASS of signoff/chennai_gre_900.toml | SIGNOFF FAIL: 20 checks pass (slack 36 of 36, routing, lvs, equiv, crossings, clocks among them); drc fails on 12 M2.S.6 markers (run 5: 9); bench 12 of 16 and gatesim 16 of 24 fail the three reset_sweep runs and now the workload run on the bench's 1 ps time precision, and power, IR and the goals' bench figures, which need the workload, stop with an error (pending rows); record: no row yet; clock arrival within 3.1 ps of A0's at SS, TT and FF (scripts/check_clock_arrival.py) | run 6 | not met |
 | recorded | synthesized and routed cells, hold buffers, power, wire length | 122,442 synthesized (Booth multipliers and adder trees), 129,720 routed; 5,583 hold cells (5,125 at the tree, 458 at global route); power 94.9 mW at TT on the workload at 900:533; wire 693,914 um; static drop 1.92% | run 4 | - |
 
 ## RTL freeze
@@ -244,7 +244,7 @@ model into a parent and fails where a model reads better than flat timing, or mo
   - the locked bench's latency window at 1.111 ns, which its 1 ps time precision misses in the three reset_sweep runs
     and the workload run (pending rows), and with them gatesim, coverage, mutants, power and IR; at 1.110 ns every
     run, coverage and mutant figure passed in run 4;
-  - the run 6 sign-off's routing, record and later items had not reported when the session's landing was due;
+  - record: runs/signoff.csv has no grade row until a run with --record;
   - its views, its parent check and its --record and --release runs have not been run, and no release run has built it.
 * The pivot loop does not turn around in the 14 cycles that the requirements ask for, in A0, in B0 or in the 900 MHz
   grade. The engine bench measures 23 cycles on steps 0 to 4 of every group and 20 on step 5. The cause is the
