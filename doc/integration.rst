@@ -372,7 +372,7 @@ changes use.
 
 The grade runs clk_core at 900 MHz (1.111 ns) and keeps clk_sched at 533 MHz. It has B0's function and cycle behaviour
 at every port, and A0's die, core, pins, pin order, pin shapes, supply straps and feed points, so it takes A0's slot
-in your floorplan. Its port budgets are A0's (470 ps on s_axis_ and 845 ps on the clk_sched ports), and every
+in your floorplan. Its port budgets are A0's (470 ps on the ``s_axis_*`` ports and 845 ps on the clk_sched ports), and every
 set_max_delay between the clocks and from the reset pins is the new clk_core period. Its clock trees are built to keep
 each clock's mean arrival at the registers within 20 ps of A0's at SS, TT and FF, so a parent balanced to A0 keeps its
 budgets. Every spare output carries a VIA12 and a short M2 landing as fixed wiring of a one-pin net of its own, named

@@ -389,9 +389,11 @@ Every readback packet describes exactly one group:
 A readback takes its slot in the clk_core cycle that starts on the third clk_core edge after the clk_sched edge that
 follows its request's transfer, or one edge later when the synchronizer resolves late. On an idle block the sequencer
 claims the slot of a list's first group in the clk_core cycle that starts on the eighth clk_core edge after the edge on
-which the tlast beat of a list of exact length transfers. At the functional clocks, a request for that slot that
-transfers more than about 4.0 ns (3.4 clk_core cycles) after that tlast beat therefore returns the new group, and one
-that transfers earlier returns what the slot held before.
+which the tlast beat of a list of exact length transfers, or on the ninth when that beat transfers on the edge right
+after another entry beat of the list: the block writes an entry beat's two entries in two cycles, so such a beat waits
+one cycle in the block and the list starts one cycle later. At the functional clocks, a request for that slot that
+transfers more than about 4.0 ns (3.4 clk_core cycles) after that tlast beat, or 5.2 ns (4.4 cycles) in the second
+case, therefore returns the new group, and one that transfers earlier returns what the slot held before.
 
 Readback packet
 ~~~~~~~~~~~~~~~

@@ -296,7 +296,7 @@ bench and its vectors are locked, so the three runs stay in and are listed as a 
 
 Run 6: the B0 reset crossing, the SRAM clock reach, split leaves and port hold margin
 ------------------------------------------------------------------------------------
-
+-
 The grade's RTL is B0's, so the reset crossing of runs/reset_cross.rst (eco/b0_rtl.patch, commit a042242) needs a new
 layout of the grade. Run 6 builds every stage from synthesis in the project folder at 8 threads, with the files of
 commit 3ce3195, which also holds three flow changes for run 4's misses:
