@@ -295,8 +295,8 @@ half period of 0.5555 ns is rounded to 0.556 ns and its clk_core runs at 1.112 n
 bench and its vectors are locked, so the three runs stay in and are listed as a miss of the bench, not of the design.
 
 Run 6: the B0 reset crossing, the SRAM clock reach, split leaves and port hold margin
-------------------------------------------------------------------------------------
--
+-------------------------------------------------------------------------------------
+
 The grade's RTL is B0's, so the reset crossing of runs/reset_cross.rst (eco/b0_rtl.patch, commit a042242) needs a new
 layout of the grade. Run 6 builds every stage from synthesis in the project folder at 8 threads, with the files of
 commit 3ce3195, which also holds three flow changes for run 4's misses:
