@@ -60,8 +60,8 @@ reason = "readback request and done toggles of the four-phase handshake, each sy
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rst_core_n", "rst_sched_n", "u_reset.sched_rst_q", "u_reset.u_core_pin.rst_sync_stage2"]
-reason = "each reset pin and each domain's synchronized reset reach the other domain only through two-stage reset synchronizers, so that either reset clears both domains"
+from = ["rst_core_n", "rst_sched_n", "u_reset.sched_rst_q"]
+reason = "each reset pin reaches both domains, and the clk_sched reset register reaches clk_core, only through two-stage reset synchronizers, so that either reset clears both domains; rst_core_n enters the clk_sched synchronizer from its pin"
 
 [[crossing]]
 scheme = "qualified"
