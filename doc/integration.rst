@@ -242,11 +242,9 @@ other domain, so either pin resets the whole block. Both clocks must therefore r
 must stay low for at least 8 periods of the slower clock, which is 15 ns at the functional clocks. At the functional
 clocks, s_axis_tready rises within 12 clk_core cycles after the later reset pin rises and rb_req_ready within 10
 clk_sched cycles. After a pin falls, each port stops within a few edges of its own clock, and at the functional clocks
-within 5 clk_core cycles of the fall of rst_core_n (B0). A transfer in those edges may be lost, and output beats can
-still leave then. Outside them, no port accepts a transfer while the logic behind it is in reset. A0 keeps rb_req_ready
-high for up to 9.9 ns after rst_core_n falls and loses the requests that it takes then, so with A0 offer no readback
-request while rst_core_n is low. The Chennai-GRE interface, section Resets, gives each port's edges and states what a
-reset clears.
+within 5 clk_core cycles of the fall of rst_core_n. A transfer in those edges may be lost, and output beats can still
+leave then. Outside them, no port accepts a transfer while the logic behind it is in reset. The Chennai-GRE interface,
+section Resets, gives each port's edges and states what a reset clears.
 
 Port timing
 -----------

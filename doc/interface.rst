@@ -590,22 +590,11 @@ too, so these cycles are not counted against the 420-cycle figure.
 B0 revision
 -----------
 
-Revision B0 is a metal-only respin of A0 with three changes: a layer rule that drops a layer whose pivot norm lies below
-the noise in the top four bits, a sticky saturation flag in bit 17 of the result header, and the reset crossing that
-section Resets describes. Every port, packet, word map and timing figure above holds for both revisions, and so does
-every reset figure except those below. In functional operation nothing else at the ports tells the two revisions apart.
-In scan shift, the chain that takes the new flop is one flop longer. The reference model gives the layer rule and the
-flag bit for bit as its B0 variant.
-
-Reset crossing in A0
-~~~~~~~~~~~~~~~~~~~~
-
-In A0, rst_core_n reaches the clk_sched logic only through its clk_core synchronizer, the clk_sched synchronizer behind
-it and the clk_sched reset register. After rst_core_n falls, rb_req, m_axis_res and m_axis_rb therefore stop on the 4th
-clk_sched edge after the clk_core synchronizer's output rises, which is up to 2 clk_core plus 4 clk_sched periods from
-the fall (9.9 ns at the functional clocks), while the readback engine is in reset from the 3rd clk_core edge. A request
-that transfers in that time is lost, also after the first 5 clk_core cycles, and rb_req_ready rises after the release
-as if no request were open. With A0, offer no readback request while rst_core_n is low.
+Revision B0 is a metal-only respin of A0 with two changes: a layer rule that drops a layer whose pivot norm lies below
+the noise in the top four bits, and a sticky saturation flag in bit 17 of the result header. Every port, packet, word
+map, timing and reset figure above holds for both revisions. In functional operation nothing else at the ports tells
+the two revisions apart. In scan shift, the chain that takes the new flop is one flop longer. The reference model gives
+the layer rule and the flag bit for bit as its B0 variant.
 
 Layer rule
 ~~~~~~~~~~

@@ -242,9 +242,9 @@ Clocks, resets and modes
      - read sides of the FIFOs, request handshake, output registers
 
 The clocks are asynchronous. Each reset pin passes a two-flop synchronizer in its own domain with no asynchronous
-clear, so that assertion and release both follow a clock edge and every reset path is timed like data. In A0 each
-synchronized reset also passes a two-flop synchronizer into the other domain, and each domain's reset is the OR of its
-own and the other's. In B0, rst_core_n enters the clk_sched synchronizer from its pin, and that synchronizer's output
+clear, so that assertion and release both follow a clock edge and every reset path is timed like data. rst_core_n
+also enters a two-flop synchronizer in clk_sched from its pin, and the clk_sched reset register passes one into
+clk_core, so that each domain's reset is the OR of its own and the other's. The clk_sched synchronizer of rst_core_n
 resets the clk_sched logic ahead of the distribution register as well as through it, so that the clk_sched ports stop
 within 3 clk_sched edges of the pin's fall. Every other flop takes this reset synchronously. A reset pin must stay low for at least 8 periods of
 the slower clock. The bound comes from the own synchronizer (2 cycles to see the pin), the crossing into the other
@@ -438,9 +438,9 @@ pitch alone does not guarantee 25 um beside the macros.
 B0 metal-only respin
 --------------------
 
-Revision B0 changes three behaviours of A0, the layer rule, the sticky saturation flag and the reset crossing, which the
-interface document specifies in its sections B0 revision and Resets. Each reuses signals that A0 keeps or taps its
-reset unit, and each is built from placed spares by a script on the routed A0 database. The RTL change is a patch in eco/ that is applied to a copy of rtl/, so that the
+Revision B0 changes two behaviours of A0, the layer rule and the sticky saturation flag, which the interface document
+specifies in its section B0 revision. Each reuses signals that A0 keeps, and each is built from placed spares by a
+script on the routed A0 database. The RTL change is a patch in eco/ that is applied to a copy of rtl/, so that the
 frozen RTL still rebuilds the A0 database.
 
 The changes
@@ -465,14 +465,6 @@ The changes
      - u_engine.rsqrt_saturation, the core reset, the data net of bit 17 at the result FIFO's write input (shared by
        the column's eight storage flops), and the inverted second_pending (the flop slot_complete)
      - 1 SDFHx1 and 6 or 7 gates
-   * - reset crossing
-     - in gre_reset, u_sched_from_core samples ~rst_core_n, and sched_rst takes sched_rst_q | sched_from_core outside
-       test mode
-     - the pin's net at the inverter ahead of u_core_pin's first stage, the inverter that drives u_sched_from_core's
-       first stage alone, the QN pins of sched_rst_q and of u_sched_from_core's second stage, and the two gates of the
-       test-mode bypass of the clk_sched reset, one in each polarity
-     - 1 AO22x1, both halves on the two QN pins, so that it keeps no pin on the spare tie net; the inverter's input
-       moves from the clk_core synchronizer to the pin's net, so that no net is left without a load
 
 The comparator clears the capacity unit's own active bit, which is the one that zeroes a rate and keeps it out of the
 sum. The sequencer's active bits, and so the active and saturation bits of the result, stay as in A0. The saturation
@@ -490,8 +482,7 @@ change. Each change stays within the 30 gates of the specification.
 Spares and their places
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The places below are read from the routed A0 database of the second pass, and those of the reset crossing from release
-1.1's. The spare clusters are fixed at the floorplan, so their places hold for every later A0 database, while leaf
+The places below are read from the routed A0 database of the second pass. The spare clusters are fixed at the floorplan, so their places hold for every later A0 database, while leaf
 names and chain neighbours must be read again from the database that the ECO starts from.
 
 .. list-table::
@@ -509,11 +500,6 @@ names and chain neighbours must be read again from the database that the ECO sta
    * - sticky flag
      - rsqrt_saturation at (163.9, 117.7), the bit 17 data gate at (145.5, 124.2), the FIFO column at (122, 132)
      - cluster 40, or cluster 41 at (165.6, 122.3)
-   * - reset crossing
-     - sched_rst_q at (165.6, 120.6), the bypass gates at (165.4, 121.9 to 122.4), u_sched_from_core at (164.4 to 165.1,
-       121.4 to 121.6)
-     - cluster 40, row 3, about 29 um from the bypass gates; cluster 41 at (165.6, 122.3) lies beside them, but its tie
-       net runs through the AO22 inputs of rows 0 and 1, so the ECO's route of it fails without them
 
 The comparator sits by its inputs, so that only its one output crosses the 70 um to the capacity unit. The path from
 layer_norm to active_s1 then holds about five gate levels and 90 um of wire in one clk_core cycle, and its slack must be
