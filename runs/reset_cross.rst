@@ -10,7 +10,8 @@ cleared with it, and the clk_sched side then forgets it too, so it is never answ
 Revision B0 (and so the 900 MHz grade, whose RTL is B0's) feeds ~rst_core_n straight into u_sched_from_core and ORs
 that synchronizer's output into sched_rst ahead of sched_rst_q (eco/b0_rtl.patch, gre_reset.sv). The clk_core halves
 of the crossings still take the clk_sched reset through sched_rst_q and u_core_from_sched, so they clear after, and
-leave reset after, the clk_sched halves. A0's RTL and layout stay as they are.
+leave reset after, the clk_sched halves. B0 run R1 kept A0's RTL and layout; section The mend in A0's RTL puts the
+change into A0's RTL, so that a new A0 layout carries it (release run 1.2 of runs/release.rst).
 
 The bench
 ---------
@@ -178,3 +179,32 @@ The frozen item's M1 row is the 'tool:' row of signoff/pending, as in release 1.
 pads lies inside its pin, and the GDS XOR finds M1 unchanged. ``--record`` was not run on R1, so runs/signoff.csv keeps
 release 1.1's B0 rows; the record check passed against them (17 of 17). The sign-off ran beside the grade's sign-off
 and the CI run.
+
+The mend in A0's RTL
+--------------------
+
+Commit 991614c puts the change into rtl/gre_reset.sv itself, so that A0 and B0 both carry it: u_sched_from_core takes
+~rst_core_n, and sched_rst = test_mode ? ~rst_sched_n : sched_rst_q | sched_from_core. eco/b0_rtl.patch drops its
+gre_reset.sv hunk. The patched copies that B0 and the grade synthesize are byte for byte those of B0 run R1 and grade
+run 6 (cmp on every file of build/chennai_gre_b0/rtl and build/chennai_gre_900/rtl against a fresh patch of the mended
+rtl/). The hunk and the Tcl part of flow/eco_b0.tcl that made the change on release 1.1's A0 are kept in
+eco/reset_cross/, outside the build; they run at commit c9c3534.
+
+``make reset-cross-a0`` now requires the bench to pass on A0's RTL. It was run once with the gre_reset.sv of commit
+c9c3534 in place of the mended one (RTL_FILES set to a copy), and once on the mended rtl/::
+
+  before the mend  SUMMARY episodes 132, transfers in the window 30 (30 lost), transfers after it 102, packets received 78, failures 24
+                   MEASURE rb_req_ready fell 7.093 to 9.118 ns after t0 with no request transferred (78 episodes)
+                   RESET-CROSS FAIL   (make: exit 2)
+  after the mend   SUMMARY episodes 132, transfers in the window 27 (27 lost), transfers after it 105, packets received 105, failures 0
+                   MEASURE rb_req_ready fell 3.797 to 5.611 ns after t0 with no request transferred (105 episodes)
+                   RESET-CROSS PASS
+
+``make reset-cross`` on the B0 copy gives the same lines as the mended A0. ``make reset-windows`` of commit d33d945
+gives A0 every figure of the B0 column of the table above, line for line: s_axis on the 4th clk_core edge (at most
+4.685 ns), rb_req on the 1st to 3rd clk_sched edge (at most 5.568 ns), m_axis_res and m_axis_rb on the 3rd (at most
+5.573 ns) after rst_core_n; the rst_sched_n figures as before. Every request taken while a pin was low was lost (38
+and 57), and the first request after each release was answered in all 100 episodes.
+
+CI on a clean clone of commit f886181 with an empty HOME passed 10 of 10 steps in 1,925 s of steps, with
+reset-cross-a0 (54 s) among them, beside A0's placement of release run 1.2 (runs/release.rst).
