@@ -331,18 +331,21 @@ scan and test pins lie on the south edge.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4a8e456, the last change to rtl/, models/ and design.json. From then on, a change to the
-function goes through the ECO flow and does not touch these files. The frozen design has the following figures.
+The RTL was frozen at commit 4a8e456. Since then rtl/ has changed once: commit 991614c puts the reset crossing of
+section Clocks and resets into rtl/gre_reset.sv, since both revisions must meet the reset rule of the requirements, and
+A0 was laid out anew from it. Any other change to the function goes through the ECO flow and does not touch rtl/,
+models/ or design.json. The outline, pins and lanes stay as frozen.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Frozen value
+     - Value
    * - lanes
      - LANES = 4
    * - synthesized cells
-     - 120,698 (18,759 um2 with the macros), 11,298 flops
+     - 120,698 (18,759 um2 with the macros), 11,298 flops; with the reset crossing of commit 991614c, 119,160
+       (18,590 um2) and the same 11,298 flops, since ABC restructures the whole flat netlist
    * - die
      - 271.728 x 137.970 um
    * - core
