@@ -24,7 +24,7 @@ SETUP := flow/setup.tcl flow/settings.tcl flow/libraries.tcl $(GRADE_FILES)
 SDC := constraints/chennai_gre.sdc
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan place cts groute droute final gds signoff signoff-900 check-final check-vt-share scan-shift four-state reset-cross reset-cross-a0 reset-windows checks check-floorplan check-b0-hooks check-spares ci-flow early picture picture-final clean-flow FORCE
+.PHONY: all synth floorplan place cts groute droute eco-timing final gds signoff signoff-900 check-final check-vt-share scan-shift four-state reset-cross reset-cross-a0 reset-windows checks check-floorplan check-b0-hooks check-spares ci-flow early picture picture-final clean-flow FORCE
 
 all: place
 
@@ -109,11 +109,28 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/droute
 	  $(OPENROAD) -log $(LOGS)/5_2_route.log flow/droute.tcl > /dev/null || { tail -20 $(LOGS)/5_2_route.log; exit 1; }
 	@grep -E "^detailed route" $(LOGS)/5_2_route.log
 
-# Fill, final database, DEF, netlists, parasitics and report
-# A grade takes its routed database through a timing ECO first.
+# Timing ECO on the routed database
+# Swap cells on the worst setup paths to their faster twins and on the worst hold paths to slower ones, which keep
+# every wire
+eco-timing: $(BUILD)/5_3_eco.odb
+
+$(STAMPS)/eco: FORCE $(BUILD)/5_2_route.odb flow/eco_timing.tcl flow/report.tcl $(SETUP) $(SDC)
+	$(content_stamp)
+
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco
+	@mkdir -p $(LOGS)
+	rm -f $(basename $@).spef
+	GRE_INPUT=$(BUILD)/5_2_route.odb GRE_OUTPUT=$@ GRE_REPORTS=$(REPORTS) GRE_ECO_EXTRACT=1 \
+	  $(OPENROAD) -log $(LOGS)/5_3_eco_extract.log flow/eco_timing.tcl > /dev/null || { tail -20 $(LOGS)/5_3_eco_extract.log; exit 1; }
+	GRE_INPUT=$(BUILD)/5_2_route.odb GRE_OUTPUT=$@ GRE_REPORTS=$(REPORTS) \
+	  $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco_timing.tcl > /dev/null || { tail -20 $(LOGS)/5_3_eco.log; exit 1; }
+	@grep -E "^eco:" $(LOGS)/5_3_eco.log
+	@cat $(REPORTS)/5_3_eco.figures
+
+# Fill, final database, DEF, netlists, parasitics and report, from the timing ECO's database
 final: $(BUILD)/6_final.odb
 
-ROUTED_DB := $(if $(GRADE),$(BUILD)/5_3_eco.odb,$(BUILD)/5_2_route.odb)
+ROUTED_DB := $(BUILD)/5_3_eco.odb
 
 $(STAMPS)/final: FORCE $(ROUTED_DB) flow/final.tcl flow/report.tcl $(SETUP) $(SDC)
 	$(content_stamp)

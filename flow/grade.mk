@@ -3,25 +3,9 @@
 GRADE_SDC := constraints/chennai_gre_$(GRADE).sdc
 GRADE_PERIOD_NS := $(shell awk '$$2 == "::gre_core_period" {print $$3 / 1000}' $(GRADE_SDC))
 
-.PHONY: eco-timing grade-rtl grade-design grade-bench grade-clock-slew grade-checks grade-signoff
+.PHONY: grade-rtl grade-design grade-bench grade-clock-slew grade-checks grade-signoff
 
 include flow/grade_checks.mk
-
-# Swap cells on the worst setup paths of the routed database to their SLVT twins, which keep every wire
-eco-timing: $(BUILD)/5_3_eco.odb
-
-$(STAMPS)/eco: FORCE $(BUILD)/5_2_route.odb flow/eco_timing.tcl flow/report.tcl $(SETUP) $(SDC)
-	$(content_stamp)
-
-$(BUILD)/5_3_eco.odb: $(STAMPS)/eco
-	@mkdir -p $(LOGS)
-	rm -f $(basename $@).spef
-	GRE_INPUT=$(BUILD)/5_2_route.odb GRE_OUTPUT=$@ GRE_REPORTS=$(REPORTS) GRE_ECO_EXTRACT=1 \
-	  $(OPENROAD) -log $(LOGS)/5_3_eco_extract.log flow/eco_timing.tcl > /dev/null || { tail -20 $(LOGS)/5_3_eco_extract.log; exit 1; }
-	GRE_INPUT=$(BUILD)/5_2_route.odb GRE_OUTPUT=$@ GRE_REPORTS=$(REPORTS) \
-	  $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco_timing.tcl > /dev/null || { tail -20 $(LOGS)/5_3_eco.log; exit 1; }
-	@grep -E "^eco:" $(LOGS)/5_3_eco.log
-	@cat $(REPORTS)/5_3_eco.figures
 
 # Take the patched RTL copy for synthesis
 grade-rtl: $(B0_RTL)/.patched
