@@ -12,8 +12,11 @@ set flow_threads 8
 set synth_options {}
 
 # Floorplan
+# The core was sized at RTL freeze from the synthesized area at 53% and an aspect of 2, and is frozen since, so that
+# every layout keeps the released die, core and pins; without core_size the floorplan sizes the core from the netlist.
 set core_utilization 0.53
 set core_aspect 2.0
+set core_size {267.408 133.650}
 set core_margin 2.16
 set lane_count 4
 set macro_halo 2.16
