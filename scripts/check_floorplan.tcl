@@ -59,6 +59,16 @@ if {abs($aspect - 2.0) > 0.02} {
 } else {
   pass [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
 }
+# The die and core are frozen since RTL freeze (the plan, section RTL freeze), so that every layout keeps the pins
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+if {abs($die_width - 271.728) > 0.0005 || abs($die_height - 137.970) > 0.0005 || abs($core_width - 267.408) > 0.0005 \
+    || abs($core_height - 133.650) > 0.0005} {
+  fail [format "die %.3f x %.3f um and core %.3f x %.3f um, expected the frozen 271.728 x 137.970 and 267.408 x 133.650" \
+    $die_width $die_height $core_width $core_height]
+} else {
+  pass [format "die %.3f x %.3f um and core %.3f x %.3f um, as frozen" $die_width $die_height $core_width $core_height]
+}
 set property [odb::dbDoubleProperty_find $block synth_cell_area_um2]
 if {$property eq "NULL" || $property eq ""} {
   fail "the database holds no synthesized cell area"
