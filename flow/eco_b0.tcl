@@ -1063,7 +1063,7 @@ for {set round 1} {1} {incr round} {
     }
     file delete $report_dir/eco_b0_route.drc.rpt
     if {![catch {exec env GRE_INPUT=$output_root.hold.def GRE_KEEPOUTS=$keepout_file GRE_OUTPUT=$output_root.routed.def GRE_ECO_LEF=$masters \
-      openroad -exit -no_init -log $route_log $flow_root/flow/eco_route_b0.tcl > /dev/null}]} {
+      openroad -exit -no_init -log $route_log $flow_root/flow/eco_route_b0.tcl > $route_log.out}]} {
       puts "eco: round $round attempt $attempt routed"
       break
     }
@@ -1092,6 +1092,18 @@ for {set round 1} {1} {incr round} {
       }
     }
     set pattern [expr {[llength $failed] - $access}]
+    # A pin that the router's connectivity check found not joined (DRT-0206) moves on too
+    # The router names those pins only on its standard output, which the stage keeps beside the log.
+    set joined 0
+    if {[file exists $route_log.out]} {
+      set file [open $route_log.out]
+      set out [read $file]
+      close $file
+      foreach {match inst term} [regexp -all -inline {INSTTERM: \(INST/CELL/TERM/NET\) (\S+) \S+ (\S+) \S+} $out] {
+        lappend failed [string map {\\ {}} $inst/$term]
+        incr joined
+      }
+    }
     # A violation that the router's iterations left: the changed net's pins under its box move on
     set violations 0
     if {[file exists $report_dir/eco_b0_route.drc.rpt]} {
@@ -1116,7 +1128,7 @@ for {set round 1} {1} {incr round} {
       }
     }
     set failed [lsort -unique $failed]
-    puts "eco: round $round attempt $attempt failed: $access pins without an access point, $pattern pins of cells without an access pattern, $violations violations; [llength $failed] pins move to their next point: [lrange $failed 0 7]"
+    puts "eco: round $round attempt $attempt failed: $access pins without an access point, $pattern pins of cells without an access pattern, $joined pins not joined, $violations violations; [llength $failed] pins move to their next point: [lrange $failed 0 7]"
     if {$attempt >= $max_attempts || [llength $failed] == 0} {
       puts "eco: round $round attempt $attempt failed, see $route_log; the last attempt uses the cells' own masters"
       set plain 1
