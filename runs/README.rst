@@ -311,3 +311,13 @@ macros. A dash means that the stage does not give the figure.
      - 0 router violations; 12 M2.S.6 markers
      - 16,690
      - grade_900.rst
+   * - candidate 1.2, first A0 layout of the mended RTL (core sized from its netlist, so no candidate)
+     - 991614c to f998271
+     - every stage in a clean clone, timing ECO stage, sign-off
+     - +7.0 (sign-off, func; -4.4 before the timing ECO)
+     - 0
+     - +2.3 (sign-off)
+     - 0
+     - 0 router violations; 0 judged DRC markers
+     - 17,196
+     - release.rst

@@ -1,6 +1,59 @@
 Release run
 ===========
 
+Candidate 1.2: A0 from the mended RTL
+--------------------------------------
+
+Commit 991614c puts the reset crossing into A0's RTL (runs/reset_cross.rst, section The mend in A0's RTL), so A0 needs
+a new layout and B0 a new ECO run on it. A clean clone of 991614c in its own folder, with an empty build folder,
+ran ``make gds`` at 8 threads from 20:10 to 22:00. Its first sign-offs found three faults of the flow, each fixed in a
+commit of its own and run again in the same clone (``git pull``; every stage follows its inputs by content):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Found
+     - Fix
+   * - final report of 991614c
+     - func setup -4.4 ps at SS (TNS -7.2 ps) on two write-data pins of lane 3's channel bank, from
+       u_unpack.hold_valid through 9 buffers of its fanout tree; hold +2.3 ps at FF
+     - 37dd2da: A0 takes its routed database through the timing ECO stage that the grade has; it swapped 15 cells of
+       the two paths to their SLVT twins (setup +7.0 ps at SS, no wire changed)
+   * - sign-off of 37dd2da, stopped after its electrical and IR items
+     - electrical: 140 SE pins at up to 363 ps against 320 ps at SS, behind three BUFx2 of the scan_en tree with 44 to
+       47 loads each; IR: a feed point of signoff/power_sources.toml on no VDD wire
+     - f998271: the timing ECO stage first swaps each driver of a net over its slew limit to its SLVT twin (140 pins to
+       0, setup and hold unchanged)
+   * - sign-off of f998271 (SIGNOFF FAIL, 26 passed: ir, record)
+     - ir as above; record: excepted_endpoints 2,054 against 2,052. The die was 270.000 x 137.160 um: the floorplan
+       had sized the core from the mended netlist (18,590 um2 against 18,759 um2 at RTL freeze), which moves every pin
+       and strap
+     - 84d8ccb: every level keeps the frozen core (core_size); a385df7: the floorplan check fails any other die or core
+       (FAIL on this layout, ok on release 1.1's A0)
+
+That layout is therefore no candidate. Its other sign-off items passed (bench 16 of 16, gatesim 24 of 24, crossings
+7 of 7, equiv, lvs, drc, slack 36 of 36 with setup +7.0 ps and hold +2.3 ps, electrical after the fix). The clone
+then built A0 again from the floorplan with the frozen core, from 23:16 (commit 84d8ccb); the result is in the next
+section.
+
+B0 ECO on that layout
+~~~~~~~~~~~~~~~~~~~~~
+
+``make b0-signoff`` ran the ECO stage of commit f998271 on the layout above beside its A0 sign-off, and was stopped:
+
+* the held route of round 1 failed the router's connectivity check (DRT-0206) on the tie nets of spare clusters 28 and
+  40: 14 pins of spare_28_low and 27 of spare_40_low, all on spares that the change leaves on the tie net, were not
+  joined. The stage's own parse found no pin to move (the router's message goes to its standard output, which the
+  stage discards), so it fell back to the cells' own masters and then to a route of the whole database, which draws
+  pads past pins;
+* the same held route, run again by hand in a folder of its own with the router's output kept, named those pins;
+* two trials of the whole ECO stage at 4 threads each: with the comparator in cluster 29 and the final gate and the
+  sticky flag in cluster 41, the second attempt of round 1 routed in the held session (19 pins moved to their next
+  point) and round 1's check of the spliced routing left 19 markers at the changed nets; with cluster 39 in place of
+  40, the held route failed as before. Both were stopped once the die fault was found, since the tie nets' wiring
+  follows the layout.
+
 Release 1.1
 -----------
 
