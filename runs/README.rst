@@ -321,3 +321,13 @@ macros. A dash means that the stage does not give the figure.
      - 0 router violations; 0 judged DRC markers
      - 17,196
      - release.rst
+   * - candidate 1.2, A0 with the frozen core
+     - 84d8ccb (flow), 4737ef9 (checks)
+     - floorplan to GDS in the clean clone, timing ECO stage, make check-final, sign-off (27 passed, record failed)
+     - +12.8 (sign-off, func)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0 router violations; 0 judged DRC markers
+     - 17,351
+     - release.rst

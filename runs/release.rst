@@ -54,6 +54,83 @@ B0 ECO on that layout
   40, the held route failed as before. Both were stopped once the die fault was found, since the tie nets' wiring
   follows the layout.
 
+A0 with the frozen core
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make gds`` of commit 84d8ccb in the same clone rebuilt A0 from the floorplan (synthesis is not redone, since its
+inputs did not change) from 23:16 to 00:51, 95 minutes at 8 threads, pinned to 8 cores while CI ran on the other 7
+from 23:24 to 23:52. ``make check-final`` and ``signoff run signoff/chennai_gre.toml`` of commit 4737ef9 (the same flow
+files) followed from 00:52 to 01:26, beside the B0 ECO stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures (clk_core at SS, hold at FF, in ps)
+   * - synthesis (of 991614c)
+     - 119,160 cells, 18,590 um2 with the macros, 11,298 flops; SHA-256 98eb6e3210b68535...
+   * - placement
+     - 129,673 cells, 58.4%; WNS -35.8, TNS -3,329.6 (ideal clocks), hold -29.3 before the tree
+   * - clock tree and repair
+     - 135,992 cells; WNS -0.5, TNS -0.7; hold +10.0
+   * - global route and repair
+     - 136,491 cells; 0 overflow (24.76% of capacity), 872,876 um of guides; WNS -7.5, TNS -37.3; hold +9.0
+   * - detailed route
+     - 1,910 s, 0 unrouted nets, 0 router violations, peak 19.96 GB
+   * - timing ECO stage
+     - no net over its slew limit; no setup path to repair; 1 cell swapped for hold: setup +12.8, hold +4.6
+   * - final
+     - DEF SHA-256 489c0fa1bffda036..., netlist c0bb3165eb19a506...; SLVT 11.0%
+
+Own checks, all passed: die 271.728 x 137.970 um and core 267.408 x 133.650 um as frozen, starting utilization 52.43%;
+spares 3.17% of cell area, every type within 24.5 um; SLVT 11.0% of 136,491 cells; SRAM input hold +17.0 ps in func and
+shift; scan shift through every chain; four-state reset simulation.
+
+Sign-off::
+
+  SIGNOFF FAIL chennai_gre (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  FAIL  record       16 of 17 items passed
+          fail excepted_endpoints: 2054, recorded as 2052 (within 0.02)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1's A0
+     - Candidate 1.2's A0
+   * - func setup at SS, hold at FF, shift setup at SS
+     - +9.8, +4.5, +415 ps
+     - +12.8, +4.6, +364.4 ps
+   * - clock slew at TT, skew, port register skew
+     - 55.1, 41, 20 ps
+     - 50.4, 39.0, 18.1 ps
+   * - mean port-register arrival, clk_core and clk_sched, at SS, TT, FF
+     - 272 and 167, 202 and 126, 164 and 104 ps
+     - 271 and 168, 201 and 127, 163 and 106 ps
+   * - static IR drop, power at TT on the workload (macros)
+     - 1.85%, 92.6 mW (61.3)
+     - 1.85%, 93.0 mW (61.3)
+   * - placed cells, utilization, wire length
+     - 132,482, 59.9%, 672,818 um
+     - 136,491, 60.7%, 674,362 um
+   * - lines, branches, mutants (all, control)
+     - 99.1%, 98.9%, 29 of 30, 18 of 20
+     - 99.1%, 98.9%, 96.7%, 90%
+
+The one failing item is the record: runs/signoff.csv holds release 1.1's A0 figures, and this layout times 2,054
+endpoints through an exception against 2,052 there. ``signoff run --record`` on the same layout was started at 01:27
+to renew the A0 rows.
+
+B0 ECO on the frozen-core layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the frozen-core layout, ``make b0-eco`` of commit 4737ef9 (clusters 28 and 40, 4 threads) started at 00:58. With
+the pins that the router names moved on, round 1 routed on its third attempt (1 pin without an access point, then 26
+pins of the tie nets not joined); its check of the spliced routing left 6 markers at the changed nets, round 2 one,
+and rounds 3 and 4 the same one: an M2 short between _008065_ and spare_28_low at (47.641, 96.570), which neither a
+pin move nor a keep-out removed. A trial with clusters 29 and 41 routed round 1 on its first attempt (16 markers) and
+was stopped in round 2 to free the cores.
+
 Release 1.1
 -----------
 

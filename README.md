@@ -29,20 +29,28 @@ folder in 3 h 24 min at 8 threads, with the machine to itself up to A0's sign-of
   pending row of that item starts with 'tool:', and the GDS XOR stands in for it (see the open items). With
   `--release`, whose bars allow no open item, B0 gives SIGNOFF FAIL on that row.
 
-Main also carries a third B0 change, the reset crossing of the interface's section Resets: rst_core_n enters the
-clk_sched synchronizer from its pin, and that synchronizer resets the clk_sched logic at once, so that rb_req_ready and
-both output valids stop on the 3rd clk_sched edge after the pin falls (at most 5.573 ns measured, against up to 9.722 ns
-in A0), and no request that rb_req takes after the first 5 clk_core cycles is lost. A0 keeps its late clk_sched reset,
-which the interface lists with its workaround. Release 1.1's B0 lacks the change. B0 run R1 (runs/reset_cross.rst,
-`make b0-signoff` of commit fe001ae on an A0 database rebuilt from an empty folder, whose DEF and netlist equal
-release 1.1's byte for byte) builds it from one more spare, spare_40_3_AO22x1: the held route of the 38 changed nets
-converged in 4 rounds with no route of the whole database, the GDS XOR finds 0 differences on M1 and every front-end
-layer, all 52 new VIA12 pads lie inside their pins, and every own B0 check passes. Its sign-off is SIGNOFF OPEN with
-29 checks passed (bench, crossings, equiv, gatesim, LVS, DRC, routing and slack among them) and the same one open
-item as release 1.1's B0, frozen's M1 item (27 new VIA12s, each inside its pin), the 'tool:' row below.
+Release 1.1's layouts predate the reset crossing of the interface's section Resets. In them, rst_core_n reaches the
+clk_sched logic only through the clk_core synchronizer, so after rst_core_n falls alone rb_req_ready and the output
+valids stay high for up to 9.9 ns and a readback request taken then is lost: with release 1.1, offer no readback
+request while rst_core_n is low.
+
+Main's RTL carries the crossing in both revisions (commit 991614c): rst_core_n enters the clk_sched synchronizer from
+its pin, and that synchronizer resets the clk_sched logic at once, so that rb_req_ready and both output valids stop on
+the 3rd clk_sched edge after the pin falls (at most 5.573 ns measured) and no request that rb_req takes after the first
+5 clk_core cycles is lost. The reset-crossing bench passes on A0's RTL and on B0's, and failed A0's RTL before the
+mend in 24 of 132 episodes (runs/reset_cross.rst). B0 makes two changes again, the layer rule and the sticky flag.
+No release carries the mended RTL yet. Candidate 1.2 (runs/release.rst, section Candidate 1.2) lays A0 out anew from
+it in a clean clone, with the frozen core (commit 84d8ccb, `make gds` from the floorplan in 95 minutes at 8 threads):
+every own check of `make check-final` passes (die and core as frozen, spares 3.17% and 24.5 um, SLVT 11.0%, SRAM input
+hold +17.0 ps, scan shift, four-state), and `signoff run signoff/chennai_gre.toml` passes 27 checks (bench 16 of 16,
+gatesim 24 of 24, crossings, equiv, LVS, DRC, IR 1.85%, electrical, clock slew 50.4 ps, slack 36 of 36 with func setup
++12.8 ps at SS, hold +4.6 ps at FF and shift setup +364.4 ps) and fails only record, because runs/signoff.csv still
+holds release 1.1's figures (2,054 excepted endpoints against 2,052). B0's ECO stage on that database is under way and
+B0 has no sign-off yet (see the open items).
 
 The 900 MHz grade (level chennai_gre_900, section 900 MHz grade below) is built to sign-off on the development
-machine, and is not signed off. Its run 6 lays out B0's RTL with the reset crossing: setup closes at 1.111 ns (+5.7 ps)
+machine, and is not signed off. Its run 6 lays out B0's RTL, with the reset crossing that main's A0 RTL now has
+too: setup closes at 1.111 ns (+5.7 ps)
 and hold at every mode and corner (+0.8 ps), LVS passes, and the register clock pins keep under 50 ps. Open are 12 M2
 corner-spacing markers, the working banks' SRAM clock slew (102.6 ps at lane 3), and the locked bench's latency window
 at 1.111 ns, which its 1 ps time precision misses in the three reset_sweep runs and now the workload run too, so that
@@ -63,9 +71,15 @@ Release 1.0 (commit d61f68a) shipped B0 with 18 new VIA12 pads 0.011 um past the
 
 The figures of this README come from these runs:
 
+* Candidate 1.2 (runs/release.rst, section Candidate 1.2): a clean clone of commit 991614c, `make gds` and sign-off
+  at 8 threads, with the flow fixes of commits 37dd2da, f998271 and 84d8ccb pulled into the same clone; A0 built
+  again from the floorplan with the frozen core at commit 84d8ccb.
+* The mend's bench runs (runs/reset_cross.rst, section The mend in A0's RTL): `make reset-cross-a0`, `make
+  reset-cross` and `make reset-windows` of commit d33d945, and the same bench on the gre_reset.sv of commit c9c3534.
 * B0 run R1 (runs/reset_cross.rst): `make b0-signoff` of commit fe001ae at 8 threads on an A0 database that `make gds`
   of commit ebec2d2 rebuilt from an empty folder in a clone of its own (DEF, netlist and synthesized netlist equal
-  release 1.1's byte for byte), with the reset-crossing bench and reset-window measurement of commit a042242.
+  release 1.1's byte for byte): B0 with the reset crossing made by ECO on release 1.1's A0, whose scripts now lie in
+  eco/reset_cross and run at commit c9c3534.
 * Grade run 6 (runs/grade_900.rst): every stage of the 900 MHz grade with the files of commit 3ce3195.
 
 * Release run 1.1 (runs/release.rst, section Release 1.1): `make signoff` of commit 058bcaf from an empty build
@@ -116,14 +130,14 @@ commit b12d8fe). The A0 rows of runs 3 and 4 are the same layout.
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 | 3b3bc3a, run 3 | met |
 | coverage | 90% of lines and branches | 99.1% of lines, 98.9% of branches | 3b3bc3a, run 3 | met |
 | sign-off, A0 | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, record 17 of 17, also with --release; lock, frozen, antenna, rebuilt, levels and faults not applicable | 058bcaf, release run 1.1; d61f68a, release run 1.0 (also 3f92160, run 4; 7beacd8, run 3) | met |
-| B0 changes | each at most 30 gates, spares only | 12, 4 and 1 gates (layer rule, sticky flag with its flop, reset crossing), all A0 spares at their A0 places; 602,528 components keep master and place | fe001ae, B0 run R1 | met |
-| B0 front-end layers | GDS XOR 0 | 0 on well, fin, gate, gcut, active, nselect, pselect, LIG, LISD and V0 | fe001ae, B0 run R1 | met |
-| B0 M1 | GDS XOR 0 | 0 differences; 52 new VIA12 pads, all inside their pins, 0 past them; the held route of the 38 changed nets converged in 4 rounds, with no route of the whole database (release 1.0: 18 differences, pads 0.011 um past their pins, 0.0036 um2 in all) | fe001ae, B0 run R1 (release 1.0: d61f68a) | met |
-| B0 scan | every chain shifts at its new length | chains of 1,578 or 1,579 flops and 241; 0 mismatches | fe001ae, B0 run R1 | met |
-| B0 spares | every type within 25 um with the used spares out | 24.5 um (SDFHx1) | fe001ae, B0 run R1 | met |
-| B0 timing | setup and hold >= 0 in every mode and corner | sign-off: func setup +9.7 ps SS, hold +4.5 ps FF, shift setup +385.9 ps SS | fe001ae, B0 run R1 | met |
-| reset windows | after rst_core_n falls, no port takes a transfer later than 5 clk_core cycles, and no request taken later is lost (the interface, section Resets) | B0: s_axis on the 4th clk_core edge (at most 4.685 ns), rb_req and both output streams on the 3rd clk_sched edge (at most 5.573 ns); every request after that answered (132 episodes, 0 failures); A0: rb_req up to 9.447 ns, 24 of 132 episodes lose a request | a042242, `make reset-cross`, `make reset-cross-a0`, `make reset-windows` (runs/reset_cross.rst) | met in B0; A0 not met, listed below |
-| sign-off, B0 | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (bench, crossings, equiv, gatesim, lvs, drc, routing and slack among them), record 17 of 17; open only frozen's M1 item (27 new VIA12s, each inside its pin), a 'tool:' row (the GDS XOR stands in) | fe001ae, B0 run R1 | open (tool: row) |
+| B0 changes | each at most 30 gates, spares only | 12 and 4 gates (layer rule, sticky flag with its flop), all A0 spares at their A0 places; 602,528 components keep master and place | 058bcaf, release run 1.1 | met |
+| B0 front-end layers | GDS XOR 0 | 0 on well, fin, gate, gcut, active, nselect, pselect, LIG, LISD and V0 | 058bcaf, release run 1.1 | met |
+| B0 M1 | GDS XOR 0 | 0 differences; 47 new VIA12 pads, all inside their pins, 0 past them; the held route converged in 3 rounds (13, 2, 0 markers), with no route of the whole database (release 1.0: 18 differences, pads 0.011 um past their pins, 0.0036 um2 in all) | 058bcaf, release run 1.1 (release 1.0: d61f68a) | met |
+| B0 scan | every chain shifts at its new length | chains of 1,578 or 1,579 flops and 241 (chain 3 at 1,579); 0 mismatches | 058bcaf, release run 1.1 | met |
+| B0 spares | every type within 25 um with the used spares out | 24.5 um (SDFHx1) | 058bcaf, release run 1.1 | met |
+| B0 timing | setup and hold >= 0 in every mode and corner | sign-off: func setup +9.8 ps SS, hold +4.5 ps FF, shift setup +415.6 ps SS | 058bcaf, release run 1.1 | met |
+| reset windows | after rst_core_n falls, no port takes a transfer later than 5 clk_core cycles, and no request taken later is lost (the interface, section Resets) | main's RTL, A0 and B0 alike: s_axis on the 4th clk_core edge (at most 4.685 ns), rb_req and both output streams on the 3rd clk_sched edge (at most 5.573 ns); every request after that answered (132 episodes, 0 failures). The RTL of release 1.1: rb_req up to 9.447 ns, 24 of 132 episodes lose a request | d33d945, `make reset-cross-a0`, `make reset-cross`, `make reset-windows` (runs/reset_cross.rst) | met in main's RTL; no layout of it signed off yet; release 1.1 not met |
+| sign-off, B0 | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (bench, crossings, equiv, gatesim, lvs, drc, routing and slack among them), record 17 of 17; open only frozen's M1 item (25 new VIA12s, each inside its pin), a 'tool:' row (the GDS XOR stands in). B0 run R1, with the reset crossing by ECO on the same A0: SIGNOFF OPEN on the same row, 29 passed | 058bcaf, release run 1.1; fe001ae, B0 run R1 | open (tool: row) |
 | hand-off views | GDS, LEF, late and early Liberty at SS/TT/FF, netlists, SPEF, SDC for A0 and B0; each model's boundary slack at most flat's and no more than 30 ps below it | rebuilt from release 1.1's A0 and B0 databases with every read-back check passing (87 each); each corner's late and early models read into a parent: boundary slack equal to flat (+0.0 ps at all 24 figures of each revision); release 1.1's models fail that bar at 18 of 24 figures, by up to +37.1 ps | 74e2950, `make views` and `make views-parent` on release 1.1's databases (runs/views_parent.rst, section Models bounded by flat timing, run 2); the shipped release 1.1 views: 058bcaf, release run 1.1 | met (rebuilt views); release 1.1's shipped models open |
 ### 900 MHz grade
 
@@ -161,12 +175,13 @@ it.
 
 ## RTL freeze
 
-The RTL is frozen at commit 4a8e456 with LANES = 4: 120,698 synthesized cells (18,759 um2 with the macros) and 11,298
-flops. The die is 271.728 x 137.970 um and the core 267.408 x 133.650 um, sized from the measured area at 52.90%
-starting utilization. The north edge carries the 335 stream pins in the abutting fabric router's order, from west to
+The RTL was frozen at commit 4a8e456 with LANES = 4: 120,698 synthesized cells (18,759 um2 with the macros) and 11,298
+flops. It has changed once since: the reset crossing of commit 991614c, which both revisions need, gives 119,160 cells
+(18,590 um2) and the same 11,298 flops, and A0 was laid out anew from it. The die is 271.728 x 137.970 um and the
+core 267.408 x 133.650 um, sized from the measured area at 52.90% starting utilization. The north edge carries the 335 stream pins in the abutting fabric router's order, from west to
 east: s_axis_tdata[0] to [127], s_axis_tvalid, s_axis_tready, s_axis_tlast, m_axis_res_tdata[0] to [63],
 m_axis_res_tvalid, m_axis_res_tready, m_axis_res_tlast, rb_req_valid, rb_req_ready, rb_req_slot[0] to [3],
-m_axis_rb_tdata[0] to [127], m_axis_rb_tvalid, m_axis_rb_tready, m_axis_rb_tlast. Later functional changes go through
+m_axis_rb_tdata[0] to [127], m_axis_rb_tvalid, m_axis_rb_tready, m_axis_rb_tlast. Other functional changes go through
 the ECO flow. The plan, section RTL freeze, holds the same figures.
 
 ## Layout of the repository
@@ -183,7 +198,7 @@ the ECO flow. The plan, section RTL freeze, holds the same figures.
 | constraints/ | SDC for the func and shift modes |
 | flow/, Makefile | Yosys synthesis and the OpenROAD flow library: setup, floorplan, grid, pins, scan, spares, placement, clock, routing, fill and final views, hand-off views (`make views`), the B0 ECO |
 | scripts/ | the project's own checks: floorplan and pins, spares, SLVT share, SRAM input hold, scan shift, B0 hooks, B0 gate count, GDS layer XOR; the IR feed-point generator; the B0 ECO's DEF tools (eco_def.py, and eco_pads.py, which lists new VIA12 pads past their pins and rerouted A0 nets); the clock-slew report (clock_slew.tcl) |
-| eco/ | the B0 RTL patch and the make fragments that apply it and run the B0 ECO |
+| eco/ | the B0 RTL patch and the make fragments that apply it and run the B0 ECO; eco/reset_cross holds the reset-crossing change that B0 made on release 1.1's A0, outside the build |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | table of runs and a record of each run that decided something |
 
@@ -197,17 +212,19 @@ read where it lies, in `$FLOW_HOME/platforms/asap7`.
 
     signoff run signoff/chennai_gre.toml --only lock,design,bench,coverage,mutants
 
-`.ci/run` runs this, the unit and engine benches, the four-state reset simulation, the reset-crossing bench on the
-patched RTL (`make reset-cross`, which must pass) and on A0's (`make reset-cross-a0`, which must catch A0's fault), the
-flow through a quick placement
+`.ci/run` runs this, the unit and engine benches, the four-state reset simulation, the reset-crossing bench on A0's RTL
+(`make reset-cross-a0`) and on the patched RTL (`make reset-cross`), each of which must pass, the flow through a quick
+placement
 (`make ci-flow`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the floorplan and scan check, the spare coverage and SLVT share checks and the scan shift
 simulation on that placement, `signoff run --early` on the placed database, and the check that the B0 hooks survive
 synthesis (`make check-b0-hooks`), then builds the 900 MHz grade's design description and runs its lock and design
-checks. On a clean clone of commit 3ce3195 with an empty HOME it passed 10 of 10 steps in 40 minutes (2,385 s, the
-quick flow alone 2,002 s), beside the B0 ECO and the grade's detailed route on this machine.
+checks. On a clean clone of commit a8da8a5 with an empty HOME it passed 10 of 10 steps in 28 minutes (1,655 s of
+steps, the quick flow alone 1,357 s), on 7 cores beside candidate 1.2's A0 placement and clock tree on this machine.
 
-`make signoff` builds every stage from synthesis to GDS, runs the project's own checks (`make check-final`: floorplan,
+`make signoff` builds every stage from synthesis to GDS, with a timing ECO stage on the routed database (drivers of
+nets over their slew limit, then cells on the paths that miss setup, swapped to their faster Vt twins, and cells on
+paths short of 5 ps of hold to slower ones, with every wire kept), runs the project's own checks (`make check-final`: floorplan,
 pins and chains, spare coverage, SLVT share, scan shift through every chain of the final netlist, the four-state reset
 simulation, and hold at every SRAM input), and the whole `signoff run signoff/chennai_gre.toml`. It then makes B0 from
 the routed A0 database and signs it off (`make b0-signoff`): the patched RTL copy and its resynthesis, the ECO stage,
@@ -217,24 +234,29 @@ content. From an empty build folder, the whole `make signoff` of both revisions 
 A0 to GDS 113 minutes (synthesis 5, floorplan 1, placement 28, clock tree 9, global route 25, detailed route 41 with
 34 in the router itself, final and GDS 5), its checks and sign-off 31, the B0 resynthesis 5, the B0 ECO 13 (three
 rounds of the held route of the changed nets and their rule checks, then the spare database), the B0 GDS and own
-checks about 12, and the B0 sign-off 28. The
-stages are also targets of their own: `make synth`, `floorplan`, `place`, `cts`, `groute`, `droute`, `final`, `gds`,
+checks about 12, and the B0 sign-off 28; release 1.1's A0 had no timing ECO stage yet. The stages are also targets
+of their own: `make synth`, `floorplan`, `place`, `cts`, `groute`, `droute`, `eco-timing`, `final`, `gds`,
 `b0-eco` and `b0-gds`. `make picture-final` draws the routed design, and `make views` writes the hand-off views of the
 integration notes (with VIEWS_INPUT and VIEWS_DIR for B0), and `make views-parent` reads each corner's late and early
 model into a parent and fails where a model reads better than flat timing, or more than 30 ps worse.
 
 ## Open items and known weaknesses
 
-* A0 takes rst_core_n into clk_sched only through its clk_core synchronizer, so after rst_core_n falls alone,
-  rb_req_ready and the output valids stay high for up to 9.9 ns, and every request that rb_req takes then is lost
-  (the reset-crossing bench fails on A0 in 24 of 132 episodes). A0's masks are kept, so the fix is B0's third change;
-  the interface, section B0 revision, gives A0's figures and the workaround (no readback request while rst_core_n is
-  low). Release 1.1's B0 lacks the fix, and no release has shipped B0 run R1 yet.
-* The B0 ECO's held route rebuilds each touched spare tie net from its pins. Where the A0 tie net ran through pins that
-  the change takes off it, the route fails the router's connectivity check (DRT-0206: spare_40_low with 5 to 67 pins
-  not joined), and the stage then falls back to the cells' own masters and a route of the whole database, which draws
-  pads past pins. The reset crossing's gate was therefore moved until its cell kept no pin on the tie net
-  (runs/reset_cross.rst); a later change must choose its spares the same way.
+* No layout of the mended RTL is released. Release 1.1's A0 and B0 keep the late clk_sched reset of the RTL before
+  the mend (status above, with its workaround). Candidate 1.2's A0 (runs/release.rst) fails only its record item until
+  runs/signoff.csv takes its figures; B0 on it has no sign-off.
+* The B0 ECO's held route rebuilds each touched spare tie net from its pins. On the first layout of the mended RTL it
+  could not join the tie nets of clusters 28 and 40 again (DRT-0206: 14 pins of spare_28_low and 27 of spare_40_low,
+  all on spares that the change leaves on the tie net), and the stage fell back to the cells' own masters and a route
+  of the whole database, which draws pads past pins. The stage now reads the pins that the router names and moves them
+  to their next point (commit a8da8a5). On candidate 1.2's A0 that joined the tie nets on the third attempt, and the
+  rounds went 6, 1, 1, 1 markers: an M2 short between _008065_ and spare_28_low at (47.641, 96.570) stays, which
+  neither a pin move nor a keep-out removes, so the stage heads for its last resort, a route of the whole database.
+  Which spares route depends on the A0 layout's tie wiring, so each new A0 layout needs its spares checked again;
+  release 1.1's choices, and B0 run R1's reset-crossing gate (runs/reset_cross.rst), were found the same way.
+* The floorplan sized the core from the synthesized netlist until commit 84d8ccb, so the smaller netlist of the mended
+  RTL moved the die to 270.000 x 137.160 um, and with it every pin; the floorplan check did not compare the outline
+  then, and now fails any die or core but the frozen ones.
 
 * The 900 MHz grade is not signed off (runs/grade_900.rst, run 6). Open, with their causes:
   - clock slew at TT at the working banks' SRAM clock pins (102.6 ps at lane 3's wclk): their buffer stands within 40
