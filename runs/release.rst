@@ -127,8 +127,9 @@ B0 ECO on the frozen-core layout
 On the frozen-core layout, ``make b0-eco`` of commit 4737ef9 (clusters 28 and 40, 4 threads) started at 00:58. With
 the pins that the router names moved on, round 1 routed on its third attempt (1 pin without an access point, then 26
 pins of the tie nets not joined); its check of the spliced routing left 6 markers at the changed nets, round 2 one,
-and rounds 3 and 4 the same one: an M2 short between _008065_ and spare_28_low at (47.641, 96.570), which neither a
-pin move nor a keep-out removed. A trial with clusters 29 and 41 routed round 1 on its first attempt (16 markers) and
+and rounds 3 to 6 the same one: an M2 short between _008065_ and spare_28_low at (47.641, 96.570), which neither a
+pin move nor a keep-out removed. The stage was still in its rounds when this work stopped; after 8 rounds it routes
+the whole database, which draws pads past pins. A trial with clusters 29 and 41 routed round 1 on its first attempt (16 markers) and
 was stopped in round 2 to free the cores.
 
 Release 1.1

@@ -45,13 +45,14 @@ every own check of `make check-final` passes (die and core as frozen, spares 3.1
 hold +17.0 ps, scan shift, four-state), and `signoff run signoff/chennai_gre.toml` passes 27 checks (bench 16 of 16,
 gatesim 24 of 24, crossings, equiv, LVS, DRC, IR 1.85%, electrical, clock slew 50.4 ps, slack 36 of 36 with func setup
 +12.8 ps at SS, hold +4.6 ps at FF and shift setup +364.4 ps) and fails only record, because runs/signoff.csv still
-holds release 1.1's figures (2,054 excepted endpoints against 2,052). B0's ECO stage on that database is under way and
-B0 has no sign-off yet (see the open items).
+holds release 1.1's figures (2,054 excepted endpoints against 2,052). B0's ECO stage on that database kept one M2
+short at spare_28_low through rounds 2 to 6 of its held route, so B0 has no layout and no sign-off from the mended RTL
+yet (see the open items).
 
 The 900 MHz grade (level chennai_gre_900, section 900 MHz grade below) is built to sign-off on the development
 machine, and is not signed off. Its run 6 lays out B0's RTL, with the reset crossing that main's A0 RTL now has
-too: setup closes at 1.111 ns (+5.7 ps)
-and hold at every mode and corner (+0.8 ps), LVS passes, and the register clock pins keep under 50 ps. Open are 12 M2
+too: setup closes at 1.111 ns (+5.7 ps) and hold at every mode and corner (+0.8 ps), LVS passes, and the register
+clock pins keep under 50 ps. Open are 12 M2
 corner-spacing markers, the working banks' SRAM clock slew (102.6 ps at lane 3), and the locked bench's latency window
 at 1.111 ns, which its 1 ps time precision misses in the three reset_sweep runs and now the workload run too, so that
 power and IR cannot read their activity. The timing models of A0 and B0 are bounded by flat timing
@@ -250,8 +251,9 @@ model into a parent and fails where a model reads better than flat timing, or mo
   all on spares that the change leaves on the tie net), and the stage fell back to the cells' own masters and a route
   of the whole database, which draws pads past pins. The stage now reads the pins that the router names and moves them
   to their next point (commit a8da8a5). On candidate 1.2's A0 that joined the tie nets on the third attempt, and the
-  rounds went 6, 1, 1, 1 markers: an M2 short between _008065_ and spare_28_low at (47.641, 96.570) stays, which
-  neither a pin move nor a keep-out removes, so the stage heads for its last resort, a route of the whole database.
+  rounds went 6, 1, 1, 1, 1, 1 markers: an M2 short between _008065_ and spare_28_low at (47.641, 96.570) stays,
+  which neither a pin move nor a keep-out removes, so after its 8 rounds the stage takes its last resort, a route of
+  the whole database.
   Which spares route depends on the A0 layout's tie wiring, so each new A0 layout needs its spares checked again;
   release 1.1's choices, and B0 run R1's reset-crossing gate (runs/reset_cross.rst), were found the same way.
 * The floorplan sized the core from the synthesized netlist until commit 84d8ccb, so the smaller netlist of the mended
