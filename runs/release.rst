@@ -118,8 +118,15 @@ Sign-off::
      - 99.1%, 98.9%, 96.7%, 90%
 
 The one failing item is the record: runs/signoff.csv holds release 1.1's A0 figures, and this layout times 2,054
-endpoints through an exception against 2,052 there. ``signoff run --record`` on the same layout was started at 01:27
-to renew the A0 rows.
+endpoints through an exception against 2,052 there. ``signoff run signoff/chennai_gre.toml --record`` on the same
+layout (01:27 to 01:54, beside the B0 ECO stage) gave::
+
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS chennai_gre: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+It changed 8 of the A0 rows: cell area 17,351.4 um2, excepted endpoints 2,054, hold slack 4.593 ps, power 93.0059 mW,
+setup slack 12.751 ps, synthesized cells 119,148, timed endpoints 47,311, wire length 674,362 um. No run has yet
+compared this layout against those rows.
 
 B0 ECO on the frozen-core layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

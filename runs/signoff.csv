@@ -1,19 +1,19 @@
 name,figure,value
 chennai_gre,bench_group_cycles,341
 chennai_gre,bench_group_latency,405
-chennai_gre,cell_area_um2,17055.7
+chennai_gre,cell_area_um2,17351.4
 chennai_gre,core_area_um2,35739.1
 chennai_gre,die_area_um2,37490.3
-chennai_gre,excepted_endpoints,2052
+chennai_gre,excepted_endpoints,2054
 chennai_gre,exceptions,10
-chennai_gre,hold_slack_ns,0.004487
+chennai_gre,hold_slack_ns,0.004593
 chennai_gre,max_delays_ns,1.176
 chennai_gre,period_ns,1.176
-chennai_gre,power_mw,92.5713
-chennai_gre,setup_slack_ns,0.009823
-chennai_gre,synth_cells,120686
-chennai_gre,timed_endpoints,47314
-chennai_gre,wire_length_um,672286
+chennai_gre,power_mw,93.0059
+chennai_gre,setup_slack_ns,0.012751
+chennai_gre,synth_cells,119148
+chennai_gre,timed_endpoints,47311
+chennai_gre,wire_length_um,674362
 chennai_gre-b0,bench_group_cycles,341
 chennai_gre-b0,bench_group_latency,405
 chennai_gre-b0,cell_area_um2,17055.7

@@ -44,8 +44,10 @@ it in a clean clone, with the frozen core (commit 84d8ccb, `make gds` from the f
 every own check of `make check-final` passes (die and core as frozen, spares 3.17% and 24.5 um, SLVT 11.0%, SRAM input
 hold +17.0 ps, scan shift, four-state), and `signoff run signoff/chennai_gre.toml` passes 27 checks (bench 16 of 16,
 gatesim 24 of 24, crossings, equiv, LVS, DRC, IR 1.85%, electrical, clock slew 50.4 ps, slack 36 of 36 with func setup
-+12.8 ps at SS, hold +4.6 ps at FF and shift setup +364.4 ps) and fails only record, because runs/signoff.csv still
-holds release 1.1's figures (2,054 excepted endpoints against 2,052). B0's ECO stage on that database kept one M2
++12.8 ps at SS, hold +4.6 ps at FF and shift setup +364.4 ps) and fails only record, because runs/signoff.csv then
+held release 1.1's figures (2,054 excepted endpoints against 2,052). `signoff run --record` on the same layout gave
+SIGNOFF PASS with the same 27 checks and wrote the A0 rows of runs/signoff.csv that main now holds; a run that
+compares against them has not been run yet. B0's ECO stage on that database kept one M2
 short at spare_28_low through rounds 2 to 6 of its held route, so B0 has no layout and no sign-off from the mended RTL
 yet (see the open items).
 
@@ -244,8 +246,9 @@ model into a parent and fails where a model reads better than flat timing, or mo
 ## Open items and known weaknesses
 
 * No layout of the mended RTL is released. Release 1.1's A0 and B0 keep the late clk_sched reset of the RTL before
-  the mend (status above, with its workaround). Candidate 1.2's A0 (runs/release.rst) fails only its record item until
-  runs/signoff.csv takes its figures; B0 on it has no sign-off.
+  the mend (status above, with its workaround). Candidate 1.2's A0 (runs/release.rst) has passed every check but
+  record, and its --record run wrote runs/signoff.csv's A0 rows; B0 on it has no sign-off. With those rows, release
+  1.1's A0 no longer matches the record.
 * The B0 ECO's held route rebuilds each touched spare tie net from its pins. On the first layout of the mended RTL it
   could not join the tie nets of clusters 28 and 40 again (DRT-0206: 14 pins of spare_28_low and 27 of spare_40_low,
   all on spares that the change leaves on the tie net), and the stage fell back to the cells' own masters and a route
