@@ -543,13 +543,6 @@ def access_cells(args, head, keep, held):
             if len(words) != 3 or words[0] != "skip" or not words[2].isdigit():
                 fail(f"{args.pin_modes}: cannot read '{line.strip()}'")
             skips[words[1].replace("\\", "")] = int(words[2])
-    # A pin whose A0 M2 wire also joined a pad that another net holds in B0 has no way out along it, so it takes a
-    # planned VIA12.
-    no_way_out = set()
-    for key, vias in kept_vias.items():
-        for x, y, left, right in vias:
-            if any(net != net_of.get(key) and near((left, y - half, right, y + half), pad, 1) for net, pad in pads):
-                no_way_out.add(key.replace("\\", ""))
     tracks = [line.split() for line in head if re.match(r"TRACKS X \d+ DO \d+ STEP \d+ LAYER M3 ;", line)]
     if len(tracks) != 1:
         fail(f"{len(tracks)} vertical M3 track patterns, one expected")
@@ -589,6 +582,36 @@ def access_cells(args, head, keep, held):
     if missing:
         fail(f"{len(missing)} pins with kept A0 vias are on no listed net, for example {missing[0]}")
 
+    # The M2 shapes of the cells' own pins (the kit draws some pins of XOR2x1, SDFHx1 and a few more on M2), placed.
+    # A listed pin's shapes belong to its B0 net; a pin of a held net keeps its own name as owner, which no listed
+    # net has. A0 wiring that joined such a pin in A0 may reach another net's pin in B0.
+    pin_m2 = {}
+    m2_pins = []
+    for index in range(start + 1, end):
+        match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", head[index])
+        if not match or match.group(2) not in macros:
+            continue
+        inst, master = match.group(1), match.group(2)
+        if master not in pin_m2:
+            block = macros[master][0]
+            names = [line.split()[1] for line in block if line.split()[:1] == ["PIN"]]
+            pin_m2[master] = [(pin, rect) for pin in names if pin not in ("VDD", "VSS")
+                              for layer, rect in pin_shapes(block, pin) if layer == "M2"]
+        if pin_m2[master]:
+            _, width, height = macros[master]
+            place, orient = (int(match.group(3)), int(match.group(4))), match.group(5)
+            for pin, rect in pin_m2[master]:
+                key = f"{inst}/{pin}"
+                m2_pins.append((net_of.get(key, f"pin {key}"), to_global(rect, place, orient, width, height)))
+    # A pin whose A0 M2 wire also joined a pad or a cell's M2 pin that another net holds in B0 has no way out along it,
+    # so it takes a planned VIA12.
+    no_way_out = set()
+    for key, vias in kept_vias.items():
+        for x, y, left, right in vias:
+            if any(net != net_of.get(key) and near((left, y - half, right, y + half), pad, 1)
+                   for net, pad in pads + m2_pins):
+                no_way_out.add(key.replace("\\", ""))
+
     # Decide each pin's form: its A0 VIA12s or own M2 first, then its clear points in turn
     forms = {}
     planned = []
@@ -610,6 +633,8 @@ def access_cells(args, head, keep, held):
     occupancy = Occupancy()
     for layer, rect, net in held:
         occupancy.add(layer, rect, net)
+    for net, rect in m2_pins:
+        occupancy.add("M2", rect, net)
     for key, vias in kept_vias.items():
         if forms.get(key) == ("via",):
             for x, y, _, _ in vias:
