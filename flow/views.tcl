@@ -101,10 +101,15 @@ proc read_view_parasitics {spef} {
 # Measure the setup and hold arcs of one input at zero input delay, in ps
 # The derates of the func view stay on, so that each arc holds the capturing clock's early derate (setup) or late derate
 # (hold) as flat timing applies it, because no parent derates a check arc.
-proc measure_input {name clock checks} {
+proc measure_input {name clock checks {own_clock 0}} {
   set arcs {}
+  # With own_clock, only paths to the data pins of the clock's own registers count
+  set to {}
+  if {$own_clock} {
+    set to [list -to [all_registers -clock [get_clocks $clock] -data_pins]]
+  }
   foreach rf {rise fall} {
-    foreach end [find_timing_paths -${rf}_from [get_ports $name] -path_delay min_max -group_path_count 1] {
+    foreach end [find_timing_paths -${rf}_from [get_ports $name] {*}$to -path_delay min_max -group_path_count 1] {
       set check [expr {[$end min_max] eq "max" ? "setup" : "hold"}]
       if {$check ni $checks} {
         continue
@@ -573,10 +578,13 @@ if {$view eq "liberty"} {
 
     # Measure setup alone at the reset pins, from the clock of their synchronizer
     # The pins are asynchronous with no budget, so each gets a zero delay at that clock here. Hold is not timed on them.
+    # rst_core_n also enters the first stage of clk_sched's reset synchronizer (the reset crossing of the interface's
+    # section Resets). That path is asynchronous and has no arc in the model: only the registers of the pin's own
+    # clock count here. The flat constraints bound both paths by the same maximum delay.
     set reset_clocks {rst_core_n clk_core rst_sched_n clk_sched}
     foreach {name clock} $reset_clocks {
       set_input_delay 0 -clock [get_clocks $clock] [get_ports $name]
-      dict set model_inputs $name [dict create clock $clock arcs [measure_input $name $clock setup]]
+      dict set model_inputs $name [dict create clock $clock arcs [measure_input $name $clock setup 1]]
     }
     puts "views: measured setup and hold at [dict size $model_inputs] inputs"
 
