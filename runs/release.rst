@@ -137,7 +137,50 @@ pins of the tie nets not joined); its check of the spliced routing left 6 marker
 and rounds 3 to 6 the same one: an M2 short between _008065_ and spare_28_low at (47.641, 96.570), which neither a
 pin move nor a keep-out removed. The stage was still in its rounds when this work stopped; after 8 rounds it routes
 the whole database, which draws pads past pins. A trial with clusters 29 and 41 routed round 1 on its first attempt (16 markers) and
-was stopped in round 2 to free the cores.
+was stopped in round 2 to free the cores. Rounds 7 and 8 kept the same short, and the whole-database route that
+followed was ended with the session, unfinished.
+
+The short's cause: XOR2x1's B pin has an M2 shape of its own in the kit's cell LEF (0.121 to 0.581 um across the
+cell), and in A0 the tie net spare_28_low ran on M2 at y = 96.579 um from spare_28_2_NOR2x1/B into it. B0 puts
+spare_28_2_XOR2x1/B on _008065_, while NOR2x1/B stays tied, and the stage gave NOR2x1/B's kept A0 VIA12 its A0 M2
+wire (46.737 to 47.664 um) as its first form. That wire's end overlapped the XOR pin's M2 (from 47.641 um): the short
+box is 47.641 to 47.673 um. scripts/eco_def.py knew only the held wiring, the kept vias and the planned vias as
+other nets' M2, not the cells' own M2 pins, and the round loop moves only pins under a marker, never the kept via of
+another pin whose wire reaches it. Commit 6c8287e adds every placed cell's own M2 pin shapes to the M2 that a kept
+via's wire or a planned via keeps clear of (a listed pin's shapes as its B0 net's), and gives a planned VIA12 to a
+pin whose A0 M2 wire joined another net's M2 pin. With round 8's pin modes, the only change in the via plan was that
+NOR2x1/B dropped its A0 VIA12 and its wire for a planned VIA12 at (47.169, 96.471).
+
+``make b0-eco`` of 6c8287e in the same clone (clusters 28 and 40, 4 threads, 02:33 to 02:50) then converged:
+
+* round 1 routed on its third attempt (1 pin without an access point, then 26 tie-net pins not joined, moved on);
+  its check left 5 markers at the changed nets (corner spacing on M2 and M3, one of them at spare_40_low); round 2
+  left 0;
+* "no route of the whole database"; 0 unrouted nets, 0 router violations; M1 pads: 334 in A0, 353 after routing,
+  288 drawn again in place, 20 put back as patches, 0 new ones past their pins;
+* 277 A0 VIA12s kept, 57 dropped, 75 planned VIA12s inside their pins; 12 spares for the layer rule and 4 for the
+  sticky flag;
+* the stage's own report of B0: func setup +11.9 ps at SS, hold +4.6 ps at FF, shift setup +364.4 ps.
+
+``make b0-checks`` of 6c8287e in the same clone (03:06 to 03:21) passed every own check: ECO GATES PASS (12 and 4
+gates, all spares at their A0 places, spare_40_5_SDFHx1 renamed u_result.sticky_saturation, 596,678 components keep
+master and place); GDS XOR PASS, 0 differences on well, fin, gate, gcut, active, nselect, pselect, LIG, LISD, V0 and
+M1 (M1 has 2,499,862 shapes in A0 and 2,499,901 in B0); eco_pads 65 new VIA12 pads, 65 inside their pins, 0 past
+them; SCAN SHIFT PASS (chains 0, 1 and 5 at 1,578 flops, 2, 3, 4 and 6 at 1,579, chain 7 at 241, 0 mismatches);
+FLOORPLAN CHECK PASS (die and core as frozen); SPARE CHECK PASS (3.16% of cell area, farthest core point 24.5 um,
+SDFHx1, with the used spares out).
+
+``signoff run signoff/chennai_gre_b0.toml --record`` on that B0 (03:21 to 03:49, 4 cores, beside A0's clone build)
+gave::
+
+  SIGNOFF OPEN chennai_gre-b0 (not signed off): 27 passed; open: frozen; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Open is only frozen's layer/M1 item, the 'tool:' row, tried again with signoff 1.6d: it lists 24 nets with new
+VIA12s (_000105_, _008064_, _008065_, _008066_, _038105_ and 19 more), whose 65 new pads all lie inside their pins as
+above. Every other check passed, among them bench 16 of 16, gatesim 24 of 24, crossings 7 of 7, equiv, LVS, DRC,
+parasitics, slack 36 of 36 and IR. It wrote the 15 B0 figures of runs/signoff.csv: setup slack +11.853 ps, hold slack
++4.596 ps, wire length 674,943 um, power 93.0062 mW, cell area 17,351.4 um2, 119,443 synthesized cells, 47,315 timed
+endpoints and 2,056 excepted ones.
 
 Release 1.1
 -----------

@@ -16,16 +16,16 @@ chennai_gre,timed_endpoints,47311
 chennai_gre,wire_length_um,674362
 chennai_gre-b0,bench_group_cycles,341
 chennai_gre-b0,bench_group_latency,405
-chennai_gre-b0,cell_area_um2,17055.7
+chennai_gre-b0,cell_area_um2,17351.4
 chennai_gre-b0,core_area_um2,35739.1
 chennai_gre-b0,die_area_um2,37490.3
-chennai_gre-b0,excepted_endpoints,2054
+chennai_gre-b0,excepted_endpoints,2056
 chennai_gre-b0,exceptions,10
-chennai_gre-b0,hold_slack_ns,0.004487
+chennai_gre-b0,hold_slack_ns,0.004596
 chennai_gre-b0,max_delays_ns,1.176
 chennai_gre-b0,period_ns,1.176
-chennai_gre-b0,power_mw,92.5718
-chennai_gre-b0,setup_slack_ns,0.009824
-chennai_gre-b0,synth_cells,118299
-chennai_gre-b0,timed_endpoints,47318
-chennai_gre-b0,wire_length_um,672722
+chennai_gre-b0,power_mw,93.0062
+chennai_gre-b0,setup_slack_ns,0.011853
+chennai_gre-b0,synth_cells,119443
+chennai_gre-b0,timed_endpoints,47315
+chennai_gre-b0,wire_length_um,674943
