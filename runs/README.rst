@@ -331,3 +331,25 @@ macros. A dash means that the stage does not give the figure.
      - 0 router violations; 0 judged DRC markers
      - 17,351
      - release.rst
+   * - B0 on candidate 1.2's A0 (cells' own M2 pins kept clear)
+     - 6c8287e
+     - B0 ECO in 2 rounds (5, 0 markers), make b0-checks, B0 sign-off with --record and --release (OPEN and FAIL on
+       frozen's M1 'tool:' row alone)
+     - +11.9 (sign-off, func)
+     - 0
+     - +4.6 (sign-off)
+     - -
+     - 0 router violations; 0 judged DRC markers
+     - 17,351
+     - release.rst
+   * - release run 1.2
+     - 6c8287e, pulled to 1ac97c2 before B0
+     - make signoff of both revisions from an empty build folder in a clean clone; --release runs, views and the parent
+       check on the same layouts
+     - +12.8 (sign-off, func)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0 router violations; 0 judged DRC markers
+     - 17,351
+     - release.rst

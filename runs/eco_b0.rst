@@ -340,6 +340,17 @@ database wrote a LEF, Liberty models and SDC files equal to run 9's byte for byt
 The trim of spare_40_low that the earlier plan named was not needed: with no whole-database route, the tie net's new
 pads are all inside their pins.
 
+Cells' own M2 pins (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the A0 layout of the mended RTL (runs/release.rst, section B0 ECO on the frozen-core layout) the rounds kept one
+M2 short through all 8 rounds: the A0 M2 wire that NOR2x1/B's kept VIA12 carried on the tie net spare_28_low reached
+into the M2 of the XOR2x1 beside it, whose B pin the kit draws partly on M2 and which B0 gives to _008065_. The stage
+knew only wiring and vias as other nets' M2, and moves only pins under a marker. Commit 6c8287e adds every placed
+cell's own M2 pin shapes to what a kept via's wire and a planned via keep clear of, and plans a VIA12 for a pin whose
+A0 M2 wire joined another net's M2 pin. The stage then converged in 2 rounds (5, then 0 markers), with 65 new VIA12
+pads, all inside their pins, and GDS XOR 0 on M1; release run 1.2 built the same B0.
+
 Release 1.0 route
 -----------------
 

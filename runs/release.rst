@@ -1,6 +1,118 @@
 Release run
 ===========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 1ac97c2, the first release of the mended RTL. A clean clone of commit 6c8287e in its own folder,
+with an empty build folder, ran one ``make signoff`` at 8 threads from 02:34 to 06:26 (3 h 52 min). Before its B0 part started, the
+clone was pulled to 1ac97c2, which adds B0's rows of runs/signoff.csv, the pending row's text, the views fix of commit
+0a54d32 and run records; no file that an A0 stage or the B0 ECO reads changed. It shared the machine with the B0 ECO,
+sign-off and views runs of the candidate's clone (section Candidate 1.2), which holds the same A0 layout. It ended::
+
+  make signoff: A0 passed, B0 did not pass
+
+That line is expected for this release: B0's sign-off is SIGNOFF OPEN on the 'tool:' row of frozen's M1 item alone,
+and ``make b0-signoff`` counts only SIGNOFF PASS as passed.
+
+Stages
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Ended
+     - Result
+   * - A0 synthesis to GDS
+     - 04:48, 134 min after the start
+     - synthesis 5 min, floorplan 1, placement 29, clock tree 13, global route 29, detailed route 47 (38 in the router,
+       peak 19.9 GB, 0 violations), timing ECO 6 (0 slew and 0 setup swaps, 1 hold swap: setup +12.8 ps, hold
+       +4.6 ps), final 1, GDS 5. Synthesized netlist, final DEF and final netlist equal candidate 1.2's byte for byte
+       (SHA-256 98eb6e3210b68535..., 489c0fa1bffda036... and c0bb3165eb19a506...); the SPEF differs only in its date
+       line, and the GDS equals the candidate's in KLayout's strmcmp (exit 0)
+   * - A0 ``make check-final``
+     - 05:02
+     - every own check passed: floorplan (die and core as frozen), spares (3.17%, 24.5 um), SLVT 11.0% of 136,491
+       cells, SRAM input hold +17.0 ps in func and shift, scan shift through every chain, four-state
+   * - A0 sign-off
+     - 05:28
+     - SIGNOFF PASS, 28 passed, record 17 of 17 (bench 16 of 16, gatesim 24 of 24, crossings, equiv, LVS, DRC,
+       IR 1.85%, clocks with slew 50.4 ps, slack 36 of 36: func setup +12.8 ps at SS, hold +4.6 ps at FF, shift setup
+       +364.4 ps)
+   * - B0 RTL copy, patch and resynthesis
+     - 05:31
+     -
+   * - B0 ECO stage
+     - 05:46, 11 min
+     - 2 rounds of the held route: 5, then 0 markers at the changed nets (round 1 on its third attempt, after 1
+       and then 26 pins moved on); no route of the whole database; 0 unrouted nets; 0 new M1 pads past their pins.
+       The B0 DEF, netlist and synthesized netlist equal those of the candidate's clone (4 threads) byte for byte
+       (SHA-256 bdb517907c8d6fc6..., 573be1e358220069... and 6e0dec4bbcca24e8...), and the GDS equals its GDS in
+       strmcmp (exit 0)
+   * - B0 GDS and ``make b0-checks``
+     - 05:57
+     - gate count passed (12 and 4 gates, all spares, 596,678 components keep master and place); GDS XOR passed:
+       0 differences on M1 and on well, fin, gate, gcut, active, nselect, pselect, LIG, LISD and V0; pads: 65 new
+       VIA12 pads, 65 inside their pins, 0 past them; scan shift passed (chain 3 at 1,579 flops, 0 mismatches);
+       floorplan and chains passed; spare coverage passed (24.5 um, SDFHx1)
+   * - B0 sign-off
+     - 06:26
+     - SIGNOFF OPEN, 28 passed, record 17 of 17; open: frozen (layer/M1, the 'tool:' row, 24 nets with new
+       VIA12s); setup +11.9 ps, hold +4.6 ps
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+The candidate's clone holds the same A0 layout (same DEF and netlists) and the same B0 layout (section B0 ECO on the
+frozen-core layout). There, at 4 cores each beside this build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - A0, ``signoff run signoff/chennai_gre.toml --release`` (03:52 to 04:27)
+     - SIGNOFF PASS with the release bars: 28 passed, record 17 of 17 against the rows of candidate 1.2's --record run
+   * - B0, ``signoff run signoff/chennai_gre_b0.toml --record`` (03:21 to 03:49)
+     - SIGNOFF OPEN: 27 passed, frozen open on layer/M1 (the 'tool:' row); record not compared, since this run wrote
+       the B0 rows of runs/signoff.csv
+   * - B0, ``signoff run signoff/chennai_gre_b0.toml --release`` (04:31 to 05:00)
+     - SIGNOFF FAIL: 28 passed, record 17 of 17; frozen failed on layer/M1, the 'tool:' row (the release bars allow no
+       open item)
+
+The last lines of the two sign-off runs of ``make signoff``, and of the two ``--release`` runs::
+
+  SIGNOFF PASS chennai_gre: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF OPEN chennai_gre-b0 (not signed off): 28 passed; open: frozen; not applicable: lock, antenna, rebuilt, levels, faults
+
+  SIGNOFF PASS chennai_gre: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL chennai_gre-b0 (not signed off): 28 passed; failed: frozen; not applicable: lock, antenna, rebuilt, levels, faults
+
+In a clone, lock reads as not applicable, since a clean clone has no lock to compare with; ``signoff lock`` in the
+project folder gave LOCK PASS (0 of 98 locked files missing or changed).
+
+Views
+~~~~~
+
+``make views`` and then ``make views-parent`` of commit 0a54d32 in the candidate's clone, on the A0 database and then
+on the B0 database (VIEWS_INPUT and VIEWS_DIR), at 4 threads, from 03:33 to 05:05. The first A0 attempt, at commit
+6c8287e, stopped in the SS model's session::
+
+  Error: views.tcl, 646 views: rst_core_n reaches u_reset.u_sched_from_core.rst_sync_stage1$_DFF_P_/D, which is not a rising-edge register of clk_core
+
+With the reset crossing in A0's RTL, rst_core_n also enters the first stage of clk_sched's reset synchronizer, and the
+session checks that every path from an input ends at a register of that input's clock. Commit 0a54d32 times each reset
+pin's setup arc to the registers of its own clock alone; the asynchronous path into the other domain's synchronizer
+has no arc in the model, and the flat constraints bound it by the same maximum delay.
+
+Every view was then written, and all 87 read-back checks of each revision printed ok, none FAIL. ``make
+views-parent`` passed at SS, TT and FF for both: the parent's boundary slack equals flat timing at all 24 figures of
+each revision (difference +0.0 ps), for example clk_core input setup 1,167.1 ps and clk_sched output hold 221.4 ps at
+SS. The model sessions took 540 to 848 s a corner. The figures are in the integration notes, section Timing views.
+
+``make picture-final`` in the same clone drew doc/layout_routed.png from the A0 GDS.
+
 Candidate 1.2: A0 from the mended RTL
 --------------------------------------
 
