@@ -223,18 +223,19 @@ The two clocks are asynchronous, and every path between them inside the block go
 Gray pointers. The block is specified for these periods. Its function also holds with either clock slower, as long as
 the clk_sched period lies between 0.6 and 4 times the clk_core period.
 
-Each clock has its own tree inside the block, with the SRAM clock pins on the register tree. In the latest pass the
-mean arrival at the port registers is 272 ps for clk_core and 167 ps for clk_sched at SS (202 and 126 ps at TT, 164
-and 104 ps at FF), and every port register lies within 20 ps of that mean. These rest on the SRAMs' typical-only view
+Each clock has its own tree inside the block, with the SRAM clock pins on the register tree. In release 1.2 the
+mean arrival at the port registers is 271 ps for clk_core and 168 ps for clk_sched at SS (201 and 127 ps at TT, 163
+and 106 ps at FF), and every port register lies within 20 ps of that mean. These rest on the SRAMs' typical-only view
 and are estimates. Balance your clock ports to these insertion
 delays.
 
-The worst clock slew at a register is 55.1 ps at TT, against the specification's 60 ps, at the leaf of the capacity
-unit's gated clock: one BUFx12f drives 12 flops spread over 85 um with 104 um of wire, where the median leaf has 22 um
-(runs/closure.rst, section Clock slew). Two clock pins that the slew item does not judge read more: the clock input of
-lane 0's clock gate 72.6 ps, and the work-bank SRAMs' rclk and wclk up to 100 ps (their Liberty limit is 227 ps). A
-derivative of this block should bound the tree's sink clusters to about 40 um across
-(clock_tree_synthesis -sink_clustering_max_diameter) and give those clock gates and SRAMs stronger leaf buffers.
+The worst clock slew at a register is 50.4 ps at TT, against the specification's 60 ps, at two readback output
+registers (m_axis_rb_tdata[103] and [107]) on a clk_sched leaf: one BUFx12f drives 8 flops spread over 89 um with
+115 um of wire, where the median leaf has 22 um (scripts/clock_slew.tcl on the A0 layout of release 1.2). Clock pins
+that the slew item does not judge read more: the clock inputs of lane 3's and lane 0's clock gates 59.7 and 58.1 ps,
+and the work-bank SRAMs' rclk and wclk up to 98.8 ps (their Liberty limit is 227 ps). A derivative of this block
+should bound the tree's sink clusters to about 40 um across (clock_tree_synthesis -sink_clustering_max_diameter) and
+give those clock gates and SRAMs stronger leaf buffers.
 
 The resets rst_core_n and rst_sched_n are active low and may be asserted with no phase relation to either clock. Each
 passes a two-flop reset synchronizer in its own domain, with no asynchronous clear, and is also synchronized into the
@@ -519,7 +520,7 @@ runs the same checks on the views in a folder without writing them.
 The figures below rest on the SRAMs' typical view and its 10% derate, so they are estimates. Each is for a rising
 transition without derates. Clock to output is taken at the smallest load of the table (1.44 fF), from the early model
 for the fastest port and from the late model for the slowest, and includes the insertion delay. They come from the
-models of release 1.1's A0 database, and B0's give the same figures to the picosecond.
+models of release 1.2's A0 database, and B0's give the same figures to the picosecond.
 
 .. list-table::
    :header-rows: 1
@@ -529,21 +530,21 @@ models of release 1.1's A0 database, and B0's give the same figures to the picos
      - clk_sched insertion, min to max
      - Clock to output, fastest to slowest port
    * - SS
-     - 219 to 336 ps
-     - 131 to 154 ps
-     - 241 to 490 ps
+     - 215 to 319 ps
+     - 132 to 163 ps
+     - 236 to 490 ps
    * - TT
-     - 166 to 253 ps
-     - 103 to 123 ps
-     - 180 to 361 ps
+     - 165 to 240 ps
+     - 104 to 130 ps
+     - 177 to 362 ps
    * - FF
-     - 134 to 208 ps
-     - 88 to 105 ps
-     - 145 to 290 ps
+     - 134 to 196 ps
+     - 89 to 113 ps
+     - 143 to 291 ps
 
-The views were last built from the final databases of release 1.1, A0 and B0, and every check passed on both
-(runs/views_parent.rst, section Models bounded by flat timing). The sessions took these times, each at 4 threads with
-the two revisions built at once beside an 8-thread flow:
+The views were last built from the final databases of release 1.2, A0 and B0, and every check passed on both
+(Chennai-GRE run records, Release run, section Release 1.2). The sessions took these times, each at 4 threads, one
+revision after the other, beside an 8-thread flow and sign-off runs:
 
 .. list-table::
    :header-rows: 1
@@ -554,28 +555,28 @@ the two revisions built at once beside an 8-thread flow:
      - B0
    * - abstract
      - chennai_gre.lef (86 kB), chennai_gre.v (15 MB)
-     - 24 s
-     - 19 s
+     - 27 s
+     - 32 s
    * - sdc func
-     - chennai_gre_func.sdc (153 kB)
-     - 65 s
-     - 71 s
+     - chennai_gre_func.sdc (151 and 158 kB)
+     - 83 s
+     - 79 s
    * - liberty ss
      - chennai_gre_ss.lib, chennai_gre_ss_early.lib (251 kB each)
-     - 435 s
-     - 436 s
+     - 540 s
+     - 568 s
    * - liberty tt
      - chennai_gre_tt.lib, chennai_gre_tt_early.lib (251 kB each)
-     - 414 s
-     - 425 s
+     - 613 s
+     - 615 s
    * - liberty ff
      - chennai_gre_ff.lib, chennai_gre_ff_early.lib (250 kB each)
-     - 367 s
-     - 355 s
+     - 848 s
+     - 628 s
    * - sdc shift
-     - chennai_gre_shift.sdc (160 and 156 kB)
-     - 51 s
-     - 48 s
+     - chennai_gre_shift.sdc (160 and 157 kB)
+     - 86 s
+     - 63 s
 
 The GDS (181 MB), the netlist with physical cells (49 MB) and the SPEF (196 MB) are copies of the final stage's files.
 
@@ -595,9 +596,9 @@ The model must never read better than flat timing. For each corner, for the inpu
 for setup and for hold, the model's worst slack minus the flat one must lie between -30 ps and +0.5 ps, and the check
 fails on any other figure. The 0.5 ps is left for rounding.
 
-The model's slack minus the flat slack, in ps, from ``make views-parent`` on the models of release 1.1's A0 database
-(runs/views_parent.rst). B0 gives the same figures to 0.1 ps. The models that release 1.1 shipped, written by OpenSTA's
-write_timing_model, read up to 37.1 ps better than flat and fail 18 of these 24 figures.
+The model's slack minus the flat slack, in ps, from ``make views-parent`` on the models of release 1.2's A0 database.
+B0 gives the same figures. The models that release 1.1 shipped, written by OpenSTA's write_timing_model, read up to
+37.1 ps better than flat and fail 18 of these 24 figures (runs/views_parent.rst).
 
 .. list-table::
    :header-rows: 1
@@ -644,8 +645,8 @@ check fails them (runs/views_parent.rst).
 What was run
 ------------
 
-The figures come from the third pass, the block's pass of record, whose run record holds the details (Chennai-GRE run
-records, closure by violation class). Revision A0 is signed off: the whole signoff run gave SIGNOFF PASS.
+The figures come from release 1.2's A0, whose run record holds the details (Chennai-GRE run records, Release run,
+section Release 1.2). Revision A0 is signed off: the whole signoff run gave SIGNOFF PASS, also with the release bars.
 
 .. list-table::
    :header-rows: 1
@@ -664,22 +665,22 @@ records, closure by violation class). Revision A0 is signed off: the whole signo
      - pass: 7 entries, two-stage synchronizers, reset synchronizers and qualified FIFO words
    * - signoff slack, corners, parasitics
      - setup and hold in func and shift at SS and FF, on extracted parasitics
-     - func setup +9.8 ps at SS, hold +4.5 ps at FF (+22.1 ps at every SRAM input); shift setup +415 ps
+     - func setup +12.8 ps at SS, hold +4.6 ps at FF (+17.0 ps at every SRAM input); shift setup +364 ps
    * - signoff clocks, electrical
      - clock tree, port register arrival, slew, capacitance and fanout
-     - pass: clock slew 55.1 ps at TT (at most 60), insertion 272 ps at SS, port register skew 20 ps
+     - pass: clock slew 50.4 ps at TT (at most 60), insertion 271 ps at SS, port register skew 18 ps
    * - signoff sdc, constrained, exceptions
      - the constraints against the specification's budgets
      - pass
    * - signoff placement, macros, grid
      - placement, macro placement and the supply grid
-     - pass: 132,482 cells, 59.9% utilization
+     - pass: 136,491 cells, 60.7% utilization
    * - signoff routing, antenna
      - routing rules, opens and shorts
      - pass: 0 router violations, opens or shorts; no antenna rules in the kit
    * - signoff power
      - power on the testbench workload at TT
-     - 92.6 mW at TT, 61.3 mW of it in the SRAMs (an estimate)
+     - 93.0 mW at TT, 61.3 mW of it in the SRAMs (an estimate)
    * - signoff ir
      - static drop per rail from the feed points above
      - pass: 1.85% on VSS and 1.04% on VDD (at most 3%)
@@ -691,16 +692,16 @@ records, closure by violation class). Revision A0 is signed off: the whole signo
      - pass
    * - make check-spares
      - spare share and coverage of the core
-     - pass: farthest core point 24.5 um, 3.22% of cell area
+     - pass: farthest core point 24.5 um, 3.17% of cell area
    * - make check-b0-hooks
      - the B0 hooks kept through synthesis
      - pass
    * - make check-vt-share
      - SLVT share of the routed cells
-     - pass: 11.1%
+     - pass: 11.0%
    * - make check-sram-hold
      - hold at every SRAM input at FF in func and shift, from the final report
-     - pass: +22.1 ps (at least 10)
+     - pass: +17.0 ps (at least 10)
    * - make scan-shift
      - a shift through every chain of the final netlist, inversions included
      - pass: 8 chains, 0 mismatches

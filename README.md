@@ -9,47 +9,32 @@ macros.
 
 ![Routed design](doc/layout_routed.png)
 
-The routed A0 block of the third pass (runs/closure.rst): the twelve SRAM macros outlined and named, standard cells
-and M2 to M4 drawn, supply straps left out. `make picture-final` draws it from the final GDS.
+The routed A0 block of release 1.2 (runs/release.rst): the twelve SRAM macros outlined and named, standard cells and
+M2 to M4 drawn, supply straps left out. `make picture-final` draws it from the final GDS.
 
 ## Status
 
-Release 1.1 is commit 058bcaf. One `make signoff` in a clean clone of it built both revisions from an empty build
-folder in 3 h 24 min at 8 threads, with the machine to itself up to A0's sign-off (runs/release.rst, section Release
-1.1):
+Release 1.2 is commit 1ac97c2. One `make signoff` in a clean clone built both revisions from an empty build folder at
+8 threads (runs/release.rst, section Release 1.2). It is the first release of the mended RTL, whose reset crossing
+both revisions carry (commit 991614c): rst_core_n enters the clk_sched synchronizer from its pin, and that
+synchronizer resets the clk_sched logic at once, so that rb_req_ready and both output valids stop on the 3rd
+clk_sched edge after the pin falls (at most 5.573 ns measured) and no request that rb_req takes after the first 5
+clk_core cycles is lost. The reset-crossing bench passes on A0's RTL and on B0's (runs/reset_cross.rst).
 
-* A0 passes: every project check of `make check-final` and SIGNOFF PASS, also with `signoff run --release`. Its
-  synthesized netlist, final DEF and final netlist are release 1.0's byte for byte (SHA-256), so A0 is unchanged.
-* B0, the metal-only respin built from the routed A0 database, keeps M1 as A0 drew it: the GDS XOR finds 0 differences
-  on M1 and on every front-end layer, all 47 new VIA12 pads lie inside their pins and none reaches past one, and no A0
-  net outside the ECO's own 33 nets is rerouted. Every own check of `make b0-checks` passes (gate count, XOR, pads,
-  scan shift, floorplan and chains, spare coverage).
+* A0 passes: every project check of `make check-final` and SIGNOFF PASS, also with `signoff run --release`, record 17
+  of 17. A0 was laid out anew from the mended RTL with the frozen die and core: func setup +12.8 ps at SS, hold
+  +4.6 ps at FF, shift setup +364.4 ps, clock slew 50.4 ps at TT, static drop 1.85%, power 93.0 mW.
+* B0, the metal-only respin built from the routed A0 database, makes two changes, the layer rule and the sticky flag.
+  It keeps M1 as A0 drew it: the GDS XOR finds 0 differences on M1 and on every front-end layer, and all 65 new VIA12
+  pads lie inside their pins. Every own check of `make b0-checks` passes (gate count, XOR, pads, scan shift,
+  floorplan and chains, spare coverage). The held route of the changed nets converged in 2 rounds (5, then 0 markers
+  at the changed nets), with no route of the whole database.
 * B0 is not SIGNOFF PASS. Its sign-off is SIGNOFF OPEN with one open item, signoff's frozen item on layer/M1: it counts
-  each of the 47 new VIA12s as an M1 change, although every pad lies inside its pin and the M1 mask is A0's. The
-  pending row of that item starts with 'tool:', and the GDS XOR stands in for it (see the open items). With
-  `--release`, whose bars allow no open item, B0 gives SIGNOFF FAIL on that row.
+  each new VIA12 as an M1 change, although every pad lies inside its pin and the M1 mask is A0's. The pending row of
+  that item starts with 'tool:', and the GDS XOR stands in for it (see the open items). With `--release`, whose bars
+  allow no open item, B0 gives SIGNOFF FAIL on that row.
 
-Release 1.1's layouts predate the reset crossing of the interface's section Resets. In them, rst_core_n reaches the
-clk_sched logic only through the clk_core synchronizer, so after rst_core_n falls alone rb_req_ready and the output
-valids stay high for up to 9.9 ns and a readback request taken then is lost: with release 1.1, offer no readback
-request while rst_core_n is low.
-
-Main's RTL carries the crossing in both revisions (commit 991614c): rst_core_n enters the clk_sched synchronizer from
-its pin, and that synchronizer resets the clk_sched logic at once, so that rb_req_ready and both output valids stop on
-the 3rd clk_sched edge after the pin falls (at most 5.573 ns measured) and no request that rb_req takes after the first
-5 clk_core cycles is lost. The reset-crossing bench passes on A0's RTL and on B0's, and failed A0's RTL before the
-mend in 24 of 132 episodes (runs/reset_cross.rst). B0 makes two changes again, the layer rule and the sticky flag.
-No release carries the mended RTL yet. Candidate 1.2 (runs/release.rst, section Candidate 1.2) lays A0 out anew from
-it in a clean clone, with the frozen core (commit 84d8ccb, `make gds` from the floorplan in 95 minutes at 8 threads):
-every own check of `make check-final` passes (die and core as frozen, spares 3.17% and 24.5 um, SLVT 11.0%, SRAM input
-hold +17.0 ps, scan shift, four-state), and `signoff run signoff/chennai_gre.toml` passes 27 checks (bench 16 of 16,
-gatesim 24 of 24, crossings, equiv, LVS, DRC, IR 1.85%, electrical, clock slew 50.4 ps, slack 36 of 36 with func setup
-+12.8 ps at SS, hold +4.6 ps at FF and shift setup +364.4 ps) and fails only record, because runs/signoff.csv then
-held release 1.1's figures (2,054 excepted endpoints against 2,052). `signoff run --record` on the same layout gave
-SIGNOFF PASS with the same 27 checks and wrote the A0 rows of runs/signoff.csv that main now holds; a run that
-compares against them has not been run yet. B0's ECO stage on that database kept one M2
-short at spare_28_low through rounds 2 to 6 of its held route, so B0 has no layout and no sign-off from the mended RTL
-yet (see the open items).
+Releases 1.1 and 1.0 predate the reset crossing's mend (runs/reset_cross.rst, section The mend in A0's RTL).
 
 The 900 MHz grade (level chennai_gre_900, section 900 MHz grade below) is built to sign-off on the development
 machine, and is not signed off. Its run 6 lays out B0's RTL, with the reset crossing that main's A0 RTL now has
@@ -67,16 +52,20 @@ Release 1.0 (commit d61f68a) shipped B0 with 18 new VIA12 pads 0.011 um past the
   planned wholly inside the pin.
 * After each route of the changed nets in the held session, the router's own rule check runs on the spliced database
   over their area. A marker at a changed pin moves that pin to its next point; one elsewhere becomes a keep-out for the
-  next round. The release run took three rounds (13, 2, then 0 markers at the changed nets), and no route of the whole
-  database.
+  next round. Release run 1.1 took three rounds (13, 2, then 0 markers at the changed nets), and release run 1.2 two
+  (5, then 0), each with no route of the whole database. A kept A0 VIA12's M2 wire and every planned VIA12 keep clear
+  of the cells' own M2 pin shapes too (commit 6c8287e), since on release 1.2's A0 one such wire reached the M2 of an
+  XOR2x1's B pin that B0 gives to another net.
 * Each changed net's paths are then merged by layer and line, so that the extraction joins every pin. Run 7 of runs/eco_b0.rst
   had split 3 nets and failed parasitics; the ECO stage now checks this itself.
 
 The figures of this README come from these runs:
 
-* Candidate 1.2 (runs/release.rst, section Candidate 1.2): a clean clone of commit 991614c, `make gds` and sign-off
-  at 8 threads, with the flow fixes of commits 37dd2da, f998271 and 84d8ccb pulled into the same clone; A0 built
-  again from the floorplan with the frozen core at commit 84d8ccb.
+* Release run 1.2 (runs/release.rst, section Release 1.2): `make signoff` from an empty build folder in a clean clone
+  of commit 6c8287e, pulled to 1ac97c2 before its B0 part (B0's rows of runs/signoff.csv and the pending row's text),
+  at 8 threads, then `signoff run --release` on both revisions, and `make views` and `make views-parent` on both
+  databases of the same layout. Candidate 1.2 (same file, section Candidate 1.2) holds the flow faults that the first
+  layouts of the mended RTL found and the --record runs that wrote runs/signoff.csv's rows, on the same layout.
 * The mend's bench runs (runs/reset_cross.rst, section The mend in A0's RTL): `make reset-cross-a0`, `make
   reset-cross` and `make reset-windows` of commit d33d945, and the same bench on the gre_reset.sv of commit c9c3534.
 * B0 run R1 (runs/reset_cross.rst): `make b0-signoff` of commit fe001ae at 8 threads on an A0 database that `make gds`
@@ -104,44 +93,44 @@ first synthesis's count.
 
 ## Targets and measured results
 
-The release runs 1.1 and 1.0 and runs 3, 4 and B0 are those of the status above. Run 2 is the second pass of the first full pass (runs/first_pass.rst,
+The release runs 1.2, 1.1 and 1.0 and runs 3, 4 and B0 are those of the status above. Run 2 is the second pass of the first full pass (runs/first_pass.rst,
 commit b12d8fe). The A0 rows of runs 3 and 4 are the same layout.
 
 | Target | Required | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| clk_core at SS (0.63 V, 100 C) | 1.176 ns, setup slack >= 0 | +9.8 ps, func | 774e465, run 3 | met |
-| clk_sched at SS | 1.876 ns | +282.4 ps (final stage report) | 774e465, run 3 | met |
-| hold, every mode and corner | >= 0 | +4.5 ps worst (FF, a scan input of lane 1) | 774e465, run 3 | met |
-| hold at every SRAM input, flow target | >= +10 ps at FF in func and shift | +22.1 ps (result store high, wd_in[21]) | f03634b, run 3 | met |
-| scan shift at 100 MHz | setup and hold >= 0 | +415 ps setup (SS) | 774e465, run 3 | met |
-| group cycles, 128-group list | <= 400 | 341 | 3b3bc3a, run 3 | met |
-| group latency, idle block | <= 420 | 405, and exactly 400 clk_core cycles to the result FIFO | 3b3bc3a, run 3 | met |
+| clk_core at SS (0.63 V, 100 C) | 1.176 ns, setup slack >= 0 | +12.8 ps, func (a lane 1 multiplier register) | 1ac97c2, release run 1.2 | met |
+| clk_sched at SS | 1.876 ns | +371.8 ps (final stage report) | 1ac97c2, release run 1.2 | met |
+| hold, every mode and corner | >= 0 | +4.6 ps worst (FF, the scan input of a readback FIFO register) | 1ac97c2, release run 1.2 | met |
+| hold at every SRAM input, flow target | >= +10 ps at FF in func and shift | +17.0 ps (channel bank 0, addr_in[2]) | 1ac97c2, release run 1.2 | met |
+| scan shift at 100 MHz | setup and hold >= 0 | +364.4 ps setup (SS, rst_core_n to lane 3's clock gate) | 1ac97c2, release run 1.2 | met |
+| group cycles, 128-group list | <= 400 | 341 | 1ac97c2, release run 1.2 (sign-off bench) | met |
+| group latency, idle block | <= 420 | 405, and exactly 400 clk_core cycles to the result FIFO | 1ac97c2, release run 1.2 (sign-off bench); 3b3bc3a, run 3 | met |
 | every group, first channel read to result | <= 420 | assertion holds in all 12 bench runs | 3b3bc3a, run 3 | met |
 | pivot turnaround, last inner product of a step to the next step's first normalize | <= 14 cycles (requirements) | 20 cycles by the plan's stage list (t to t+20, section Pipeline and cycle budget); measured by the engine bench: 23 cycles on steps 0 to 4 of every group, 20 on step 5, the same on the A0, B0 and 900 MHz grade RTL | engine bench (tests/engine/run.sh) on rtl/ and on the B0 and grade copies | not met; see the open items |
-| cells | about 50,000 (requirements' estimate); planned size corrected to 118,566 at first synthesis | 120,686 synthesized, 132,482 placed and routed | 774e465, run 3 | over the estimate; LANES stays 4 |
-| SLVT share | <= 32% of cells | 11.1% of routed cells | 774e465, run 3 | met |
-| outline | 2:1 rectangle, 53% starting utilization, die at most 37,500 um2 | die 271.728 x 137.970 um (37,490 um2), core 267.408 x 133.650 um, 52.90% | 774e465, run 3 | met, frozen |
-| pins | streams north in fabric order, clocks, resets, scan, test south | 335 north in order, 22 south | 774e465, run 3 | met (floorplan check) |
-| scan | full scan, 8 chains | 11,290 scan flops, 7 chains of 1,578 or 1,579 and 1 of 241; shift simulation through every chain passes | 774e465, run 3 | met |
-| clock gating | gates on lanes, capacity, readback | 6 ICGx1 with reset in the enable | 774e465, run 3 | met |
-| spares | >= 2% of cell area, every type within 25 um | 3.22% of cell area; farthest core point 24.5 um (SDFHx1, south-west corner) | 774e465, run 3 | met |
-| routing layers | signal on M1 to M7 | M2 to M7, 0 router violations, 0 opens and shorts | 774e465, run 3 | met |
-| static IR drop | <= 3% per rail | 1.85% on VSS (lane 1's working bank), 1.04% on VDD (lane 2's) | 774e465, run 3 | met |
-| clock slew | 60 ps at TT (sign-off limit) | 55.1 ps worst, 0 of 11,794 pins over; skew 41 ps, port register skew 20 ps; cause: a 104 um leaf of the capacity unit's gated clock (runs/closure.rst) | 774e465, run 3 | met |
-| DRC, LVS | no class beyond a stock block's; clean | 0 judged DRC markers, LVS passes (SRAMs as black boxes) | 774e465, run 3 | met |
-| power | estimate | 92.6 mW at TT on the workload, 61.3 mW of it in the macros (typical-only views, an estimate) | 774e465, run 3 | - |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 | 3b3bc3a, run 3 | met |
-| coverage | 90% of lines and branches | 99.1% of lines, 98.9% of branches | 3b3bc3a, run 3 | met |
-| sign-off, A0 | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, record 17 of 17, also with --release; lock, frozen, antenna, rebuilt, levels and faults not applicable | 058bcaf, release run 1.1; d61f68a, release run 1.0 (also 3f92160, run 4; 7beacd8, run 3) | met |
-| B0 changes | each at most 30 gates, spares only | 12 and 4 gates (layer rule, sticky flag with its flop), all A0 spares at their A0 places; 602,528 components keep master and place | 058bcaf, release run 1.1 | met |
-| B0 front-end layers | GDS XOR 0 | 0 on well, fin, gate, gcut, active, nselect, pselect, LIG, LISD and V0 | 058bcaf, release run 1.1 | met |
-| B0 M1 | GDS XOR 0 | 0 differences; 47 new VIA12 pads, all inside their pins, 0 past them; the held route converged in 3 rounds (13, 2, 0 markers), with no route of the whole database (release 1.0: 18 differences, pads 0.011 um past their pins, 0.0036 um2 in all) | 058bcaf, release run 1.1 (release 1.0: d61f68a) | met |
-| B0 scan | every chain shifts at its new length | chains of 1,578 or 1,579 flops and 241 (chain 3 at 1,579); 0 mismatches | 058bcaf, release run 1.1 | met |
-| B0 spares | every type within 25 um with the used spares out | 24.5 um (SDFHx1) | 058bcaf, release run 1.1 | met |
-| B0 timing | setup and hold >= 0 in every mode and corner | sign-off: func setup +9.8 ps SS, hold +4.5 ps FF, shift setup +415.6 ps SS | 058bcaf, release run 1.1 | met |
-| reset windows | after rst_core_n falls, no port takes a transfer later than 5 clk_core cycles, and no request taken later is lost (the interface, section Resets) | main's RTL, A0 and B0 alike: s_axis on the 4th clk_core edge (at most 4.685 ns), rb_req and both output streams on the 3rd clk_sched edge (at most 5.573 ns); every request after that answered (132 episodes, 0 failures). The RTL of release 1.1: rb_req up to 9.447 ns, 24 of 132 episodes lose a request | d33d945, `make reset-cross-a0`, `make reset-cross`, `make reset-windows` (runs/reset_cross.rst) | met in main's RTL; no layout of it signed off yet; release 1.1 not met |
-| sign-off, B0 | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (bench, crossings, equiv, gatesim, lvs, drc, routing and slack among them), record 17 of 17; open only frozen's M1 item (25 new VIA12s, each inside its pin), a 'tool:' row (the GDS XOR stands in). B0 run R1, with the reset crossing by ECO on the same A0: SIGNOFF OPEN on the same row, 29 passed | 058bcaf, release run 1.1; fe001ae, B0 run R1 | open (tool: row) |
-| hand-off views | GDS, LEF, late and early Liberty at SS/TT/FF, netlists, SPEF, SDC for A0 and B0; each model's boundary slack at most flat's and no more than 30 ps below it | rebuilt from release 1.1's A0 and B0 databases with every read-back check passing (87 each); each corner's late and early models read into a parent: boundary slack equal to flat (+0.0 ps at all 24 figures of each revision); release 1.1's models fail that bar at 18 of 24 figures, by up to +37.1 ps | 74e2950, `make views` and `make views-parent` on release 1.1's databases (runs/views_parent.rst, section Models bounded by flat timing, run 2); the shipped release 1.1 views: 058bcaf, release run 1.1 | met (rebuilt views); release 1.1's shipped models open |
+| cells | about 50,000 (requirements' estimate); planned size corrected to 118,566 at first synthesis | 119,160 synthesized (Yosys; sign-off counts 119,148), 136,491 placed and routed | 1ac97c2, release run 1.2 | over the estimate; LANES stays 4 |
+| SLVT share | <= 32% of cells | 11.0% of routed cells | 1ac97c2, release run 1.2 | met |
+| outline | 2:1 rectangle, 53% starting utilization, die at most 37,500 um2 | die 271.728 x 137.970 um (37,490 um2), core 267.408 x 133.650 um, frozen at RTL freeze (52.90%; 52.43% with the mended netlist) | 1ac97c2, release run 1.2 | met, frozen |
+| pins | streams north in fabric order, clocks, resets, scan, test south | 335 north in order, 22 south | 1ac97c2, release run 1.2 | met (floorplan check) |
+| scan | full scan, 8 chains | 11,290 scan flops, 7 chains of 1,578 or 1,579 and 1 of 241; shift simulation through every chain passes | 1ac97c2, release run 1.2 | met |
+| clock gating | gates on lanes, capacity, readback | 6 ICGx1 with reset in the enable | 1ac97c2, release run 1.2 | met |
+| spares | >= 2% of cell area, every type within 25 um | 3.17% of cell area; farthest core point 24.5 um (SDFHx1, south-west corner) | 1ac97c2, release run 1.2 | met |
+| routing layers | signal on M1 to M7 | M2 to M7, 0 router violations, 0 opens and shorts | 1ac97c2, release run 1.2 | met |
+| static IR drop | <= 3% per rail | 1.85% on VSS (lane 1's working bank), 1.04% on VDD (lane 2's) | 1ac97c2, release run 1.2 | met |
+| clock slew | 60 ps at TT (sign-off limit) | 50.4 ps worst, 0 of 11,794 pins over; skew 39.0 ps, port register skew 18.1 ps; worst at two readback output registers on a clk_sched leaf of 115 um (scripts/clock_slew.tcl) | 1ac97c2, release run 1.2 | met |
+| DRC, LVS | no class beyond a stock block's; clean | 0 judged DRC markers, LVS passes (SRAMs as black boxes) | 1ac97c2, release run 1.2 | met |
+| power | estimate | 93.0 mW at TT on the workload, 61.3 mW of it in the macros (typical-only views, an estimate) | 1ac97c2, release run 1.2 | - |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 | 1ac97c2, release run 1.2 | met |
+| coverage | 90% of lines and branches | 99.1% of lines, 98.9% of branches | 1ac97c2, release run 1.2 | met |
+| sign-off, A0 | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, record 17 of 17, also with --release; lock, frozen, antenna, rebuilt, levels and faults not applicable in the clone (lock passes in the project folder) | 1ac97c2, release run 1.2 (earlier layouts: 058bcaf, release run 1.1; d61f68a, release run 1.0) | met |
+| B0 changes | each at most 30 gates, spares only | 12 and 4 gates (layer rule, sticky flag with its flop), all A0 spares at their A0 places; 596,678 components keep master and place | 1ac97c2, release run 1.2 | met |
+| B0 front-end layers | GDS XOR 0 | 0 on well, fin, gate, gcut, active, nselect, pselect, LIG, LISD and V0 | 1ac97c2, release run 1.2 | met |
+| B0 M1 | GDS XOR 0 | 0 differences; 65 new VIA12 pads, all inside their pins, 0 past them; the held route converged in 2 rounds (5, 0 markers), with no route of the whole database (release 1.0: 18 differences, pads 0.011 um past their pins, 0.0036 um2 in all) | 1ac97c2, release run 1.2 (release 1.0: d61f68a) | met |
+| B0 scan | every chain shifts at its new length | chains of 1,578 or 1,579 flops and 241 (chain 3 at 1,579); 0 mismatches | 1ac97c2, release run 1.2 | met |
+| B0 spares | every type within 25 um with the used spares out | 24.5 um (SDFHx1), 3.16% of cell area | 1ac97c2, release run 1.2 | met |
+| B0 timing | setup and hold >= 0 in every mode and corner | sign-off: func setup +11.9 ps SS, hold +4.6 ps FF, shift setup +364.4 ps SS | 1ac97c2, release run 1.2 | met |
+| reset windows | after rst_core_n falls, no port takes a transfer later than 5 clk_core cycles, and no request taken later is lost (the interface, section Resets) | A0 and B0 RTL alike: s_axis on the 4th clk_core edge (at most 4.685 ns), rb_req and both output streams on the 3rd clk_sched edge (at most 5.573 ns); every request after that answered (132 episodes, 0 failures) | d33d945, `make reset-cross-a0`, `make reset-cross`, `make reset-windows` (runs/reset_cross.rst); layouts: release run 1.2 (sign-off bench, gatesim, crossings and equiv on both) | met (releases 1.1 and 1.0 predate the mend) |
+| sign-off, B0 | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (bench, crossings, equiv, gatesim, lvs, drc, routing and slack among them), record 17 of 17; open only frozen's M1 item (24 nets with new VIA12s, each pad inside its pin), a 'tool:' row tried again with signoff 1.6d (the GDS XOR stands in) | 1ac97c2, release run 1.2 | open (tool: row) |
+| hand-off views | GDS, LEF, late and early Liberty at SS/TT/FF, netlists, SPEF, SDC for A0 and B0; each model's boundary slack at most flat's and no more than 30 ps below it | built from release 1.2's A0 and B0 databases with every read-back check passing (87 each); each corner's late and early models read into a parent: boundary slack equal to flat (+0.0 ps at all 24 figures of each revision) | 0a54d32, `make views` and `make views-parent` on release 1.2's databases (runs/release.rst, section Release 1.2) | met |
 ### 900 MHz grade
 
 The grade, level chennai_gre_900, builds B0's function anew on every layer with clk_core at 1.111 ns (`make GRADE=900
@@ -223,7 +212,8 @@ unconnected supply), the floorplan and scan check, the spare coverage and SLVT s
 simulation on that placement, `signoff run --early` on the placed database, and the check that the B0 hooks survive
 synthesis (`make check-b0-hooks`), then builds the 900 MHz grade's design description and runs its lock and design
 checks. On a clean clone of commit a8da8a5 with an empty HOME it passed 10 of 10 steps in 28 minutes (1,655 s of
-steps, the quick flow alone 1,357 s), on 7 cores beside candidate 1.2's A0 placement and clock tree on this machine.
+steps, the quick flow alone 1,357 s), on 7 cores beside candidate 1.2's A0 placement and clock tree on this machine;
+on commit d80965f the project's CI passed in 1,919 s.
 
 `make signoff` builds every stage from synthesis to GDS, with a timing ECO stage on the routed database (drivers of
 nets over their slew limit, then cells on the paths that miss setup, swapped to their faster Vt twins, and cells on
@@ -233,11 +223,11 @@ simulation, and hold at every SRAM input), and the whole `signoff run signoff/ch
 the routed A0 database and signs it off (`make b0-signoff`): the patched RTL copy and its resynthesis, the ECO stage,
 the B0 GDS, the B0 checks (`make b0-checks`: gate count, GDS layer XOR, scan shift, floorplan and chains, spare
 coverage without the used spares) and `signoff run signoff/chennai_gre_b0.toml`. Every stage follows its inputs by
-content. From an empty build folder, the whole `make signoff` of both revisions took 3 h 24 min in release run 1.1:
-A0 to GDS 113 minutes (synthesis 5, floorplan 1, placement 28, clock tree 9, global route 25, detailed route 41 with
-34 in the router itself, final and GDS 5), its checks and sign-off 31, the B0 resynthesis 5, the B0 ECO 13 (three
-rounds of the held route of the changed nets and their rule checks, then the spare database), the B0 GDS and own
-checks about 12, and the B0 sign-off 28; release 1.1's A0 had no timing ECO stage yet. The stages are also targets
+content. From an empty build folder, the whole `make signoff` of both revisions took 3 h 52 min in release run 1.2,
+beside sign-off and views runs of 4 threads each: A0 to GDS 134 minutes (synthesis 5, floorplan 1, placement 29,
+clock tree 13, global route 29, detailed route 47 with 38 in the router itself, timing ECO 6, final 1 and GDS 5), its
+checks and sign-off 40, the B0 resynthesis 3, the B0 ECO 11 (two rounds of the held route of the changed nets and
+their rule checks, then the spare database), the B0 GDS and own checks 15, and the B0 sign-off 29. The stages are also targets
 of their own: `make synth`, `floorplan`, `place`, `cts`, `groute`, `droute`, `eco-timing`, `final`, `gds`,
 `b0-eco` and `b0-gds`. `make picture-final` draws the routed design, and `make views` writes the hand-off views of the
 integration notes (with VIEWS_INPUT and VIEWS_DIR for B0), and `make views-parent` reads each corner's late and early
@@ -245,23 +235,12 @@ model into a parent and fails where a model reads better than flat timing, or mo
 
 ## Open items and known weaknesses
 
-* No layout of the mended RTL is released. Release 1.1's A0 and B0 keep the late clk_sched reset of the RTL before
-  the mend (status above, with its workaround). Candidate 1.2's A0 (runs/release.rst) has passed every check but
-  record, and its --record run wrote runs/signoff.csv's A0 rows; B0 on it has no sign-off. With those rows, release
-  1.1's A0 no longer matches the record.
-* The B0 ECO's held route rebuilds each touched spare tie net from its pins. On the first layout of the mended RTL it
-  could not join the tie nets of clusters 28 and 40 again (DRT-0206: 14 pins of spare_28_low and 27 of spare_40_low,
-  all on spares that the change leaves on the tie net), and the stage fell back to the cells' own masters and a route
-  of the whole database, which draws pads past pins. The stage now reads the pins that the router names and moves them
-  to their next point (commit a8da8a5). On candidate 1.2's A0 that joined the tie nets on the third attempt, and the
-  rounds went 6, 1, 1, 1, 1, 1 markers: an M2 short between _008065_ and spare_28_low at (47.641, 96.570) stays,
-  which neither a pin move nor a keep-out removes, so after its 8 rounds the stage takes its last resort, a route of
-  the whole database.
-  Which spares route depends on the A0 layout's tie wiring, so each new A0 layout needs its spares checked again;
-  release 1.1's choices, and B0 run R1's reset-crossing gate (runs/reset_cross.rst), were found the same way.
-* The floorplan sized the core from the synthesized netlist until commit 84d8ccb, so the smaller netlist of the mended
-  RTL moved the die to 270.000 x 137.160 um, and with it every pin; the floorplan check did not compare the outline
-  then, and now fails any die or core but the frozen ones.
+* The B0 ECO's held route rebuilds each touched spare tie net from its pins, so whether a cluster's spares route
+  depends on the A0 layout's tie wiring, and each new A0 layout needs its spares checked again. On the first layouts
+  of the mended RTL the router could not join the tie nets of clusters 28 and 40 (DRT-0206), and then one M2 short
+  stayed where a kept A0 wire reached an XOR2x1's own M2 pin. The stage now moves the pins that the router names
+  (commit a8da8a5) and keeps every new M2 clear of the cells' own M2 pins (commit 6c8287e); on release 1.2's A0,
+  clusters 28 and 40 then routed in 2 rounds (runs/release.rst).
 
 * The 900 MHz grade is not signed off (runs/grade_900.rst, run 6). Open, with their causes:
   - clock slew at TT at the working banks' SRAM clock pins (102.6 ps at lane 3's wclk): their buffer stands within 40
@@ -284,7 +263,7 @@ model into a parent and fails where a model reads better than flat timing, or mo
   or fewer stages at the same period, which changes the cycle behaviour at the ports, and B0 and the grade keep it.
   The engine bench fails on any change of a step's turnaround, and once on an expected 14 cycles (its
   short_turnaround run).
-* B0 is not SIGNOFF PASS. In release 1.1 its M1 equals A0's (GDS XOR 0, 47 new VIA12 pads all inside their pins),
+* B0 is not SIGNOFF PASS. In release 1.2 its M1 equals A0's (GDS XOR 0, 65 new VIA12 pads all inside their pins),
   and the only open sign-off item is frozen's M1 item, a 'tool:' row (next bullet); `signoff run --release` therefore
   gives SIGNOFF FAIL on B0. Release 1.0 had shipped B0 with 18 new VIA12 pads 0.011 um past their pins (0.0036 um2 of
   M1; runs/eco_b0.rst has the table). The attempts before the route that keeps M1 were:
@@ -300,32 +279,36 @@ model into a parent and fails where a model reads better than flat timing, or mo
   that a metal-only change of it adds no VIA12 on a spare pin. The GDS layer XOR
   (scripts/xor_gds.py) judges the M1 geometry, and scripts/eco_pads.py shows each new pad inside its pin. The pending
   row says so with a reason that starts with 'tool:'. signoff 1.6d, the version on this machine, was tried again on
-  release 1.1's B0 and still lists the 25 nets with new VIA12s, and on B0 run R1 it lists 27.
+  release 1.1's B0 and still lists the 25 nets with new VIA12s, on B0 run R1 27, and on release 1.2's B0 24.
 * The ECO's held session does not see corner spacing between its new wires and the held A0 wiring. The check of the
   spliced routing finds such spacings, and keep-outs move the new wires off them. If the rounds (at most 8) still
   leave markers, the stage falls back to a route of the whole database, which draws pads past pins again, and the
   M1 checks then fail.
 * A0's detailed route needs about 19 GB, and the B0 ECO's whole-database repair route, now only its last resort, about
   20 GB: `make signoff` needs the machine to itself for those stages. The first release attempt's B0 part was ended
-  there for lack of memory beside other runs. Release run 1.1 peaked at 19.6 GB in A0's detailed route.
-* The GDS writer stamps the date into the GDS, so two builds of one layout differ in those bytes: A0's GDS of release
-  1.1 equals the earlier build's in KLayout's strmcmp, while its DEF and netlists are equal byte for byte.
+  there for lack of memory beside other runs. Release run 1.1 peaked at 19.6 GB in A0's detailed route, and release
+  run 1.2 at 19.9 GB.
+* The GDS writer stamps the date into the GDS, and the SPEF writer into the SPEF, so two builds of one layout differ
+  in those bytes: release 1.2's A0 and B0 GDS equal the candidate clone's in KLayout's strmcmp, while their DEF and
+  netlists are equal byte for byte.
 * Two mutant survivors, 13 (a reset value that the list start always loads first) and 91 (a clock-gate enable that
   only saves power), are argued equivalent in runs/bench_weaknesses.rst, not caught. The bench sees only ports, so
   neither a gated-clock nor a written-before-read assertion can stand in it.
 * With test_mode high in functional operation, a reset of one pin reaches only its own domain, which brings back the
   cross-domain case of the design review's R2, and its release is not synchronized. The interface states this, and the
   bench runs it. A short candidate list runs its header's count on old store entries with nothing to flag it.
-* The timing models were optimistic against flat timing at the boundary in release 1.1, by up to 37.1 ps (input setup,
-  SS) and 34.9 ps (output hold, SS), because write_timing_model keeps one clock-to-output arc per output and leaves the
-  capturing clock's derate out of its setup and hold arcs. flow/views.tcl now times every arc on the routed database
-  and writes a late and an early model per corner, which read exactly flat in a parent (runs/views_parent.rst). The
-  views shipped with release 1.1 keep the old models until a release rebuilds them. Only OpenSTA has read the new
-  models, flat timing of a parent with the block's netlist in place of the models has not been run, and the check
-  compares the worst slack of each group, not of each port. A model's session now takes about 7 minutes a corner,
-  since OpenSTA keeps a net's reduced parasitics when only the port load changes and the SPEF is read again at each
-  load.
+* The timing models of releases 1.1 and 1.0 were optimistic against flat timing at the boundary, by up to 37.1 ps
+  (input setup, SS) and 34.9 ps (output hold, SS), because write_timing_model keeps one clock-to-output arc per output
+  and leaves the capturing clock's derate out of its setup and hold arcs. flow/views.tcl times every arc on the routed
+  database and writes a late and an early model per corner, which read exactly flat in a parent (runs/views_parent.rst;
+  release 1.2's models likewise). Only OpenSTA has read these models, flat timing of a parent with the block's netlist
+  in place of the models has not been run, and the check compares the worst slack of each group, not of each port. A
+  model's session takes about 9 to 14 minutes a corner, since OpenSTA keeps a net's reduced parasitics when only the
+  port load changes and the SPEF is read again at each load. A reset pin's arc is timed to the registers of its own
+  clock; rst_core_n's asynchronous path into the first stage of clk_sched's reset synchronizer has no arc in the
+  models, and the flat constraints bound it by the same maximum delay.
 * The static drop rests on the parent's M8 rows 40 um apart, as the integration notes assume.
-* Clock pins that the clock-slew item does not judge read above its 60 ps at TT: lane 0's clock-gate input 72.6 ps and
-  the work-bank SRAMs' clock pins up to 100 ps, within their Liberty limit of 227 ps (scripts/clock_slew.tcl,
-  runs/closure.rst). The worst register pin has 4.9 ps of margin; a derivative should bound the tree's sink clusters.
+* Clock pins that the clock-slew item does not judge read near or above its 60 ps at TT in release 1.2's A0: the
+  clock inputs of lane 3's and lane 0's clock gates 59.7 and 58.1 ps, and the work-bank SRAMs' clock pins up to 98.8
+  ps, within their Liberty limit of 227 ps (scripts/clock_slew.tcl). The worst register pin, 50.4 ps on a clk_sched
+  leaf of 115 um, has 9.6 ps of margin; a derivative should bound the tree's sink clusters.
