@@ -211,9 +211,8 @@ placement
 unconnected supply), the floorplan and scan check, the spare coverage and SLVT share checks and the scan shift
 simulation on that placement, `signoff run --early` on the placed database, and the check that the B0 hooks survive
 synthesis (`make check-b0-hooks`), then builds the 900 MHz grade's design description and runs its lock and design
-checks. On a clean clone of commit a8da8a5 with an empty HOME it passed 10 of 10 steps in 28 minutes (1,655 s of
-steps, the quick flow alone 1,357 s), on 7 cores beside candidate 1.2's A0 placement and clock tree on this machine;
-on commit d80965f the project's CI passed in 1,919 s.
+checks. On a clean clone of commit 353f2a8 with an empty HOME it passed 10 of 10 steps in 46 minutes (2,272 s of
+steps, the quick flow alone 1,984 s) on this machine, with no other run beside it.
 
 `make signoff` builds every stage from synthesis to GDS, with a timing ECO stage on the routed database (drivers of
 nets over their slew limit, then cells on the paths that miss setup, swapped to their faster Vt twins, and cells on
